@@ -990,6 +990,10 @@ the north and south SRAMs lie 0.8 um above a multiple of 6.9 um, where their pin
 height by a few rows from the exact 1.6:1 and the utilization from 46.0% to 46.3%. The figures are those of the
 frozen RTL.
 
+The requirements estimate about 38,000 cells and set no ceiling. The sign-off's size check holds the synthesized
+netlist to 1.5 times a planned count of 76,000 (114,000 cells), twice the estimate, because synthesis settings
+alone move a count by about half. The frozen RTL synthesizes to 37,873 cells.
+
 .. list-table:: Outline from 46% utilization at 1.6:1
    :header-rows: 1
    :widths: 45 55

@@ -84,3 +84,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_clocks"
 max = 5504
+
+# The outline at RTL freeze: 46% starting utilization of the frozen netlist (cells and the ten SRAMs) at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 7323260

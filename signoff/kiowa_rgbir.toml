@@ -183,8 +183,3 @@ sources.VSS = [
   ["met5", 3418.78, 1924.04], ["met5", 3418.78, 1984.04], ["met5", 3418.78, 2044.04],
   ["met5", 3418.78, 2104.04],
 ]
-
-# The outline at RTL freeze: 46% utilization of the frozen netlist (37,873 cells and ten SRAMs) at 1.6:1
-[[goal]]
-figure = "die_area_um2"
-max = 7323260
