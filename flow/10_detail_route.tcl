@@ -8,3 +8,11 @@ check_placement -verbose
 global_connect
 
 write_db $result_dir/10_detail_route.odb
+
+# The routed DEF and the clock nets above the leaves, for their widening in the last stage
+write_def $result_dir/10_detail_route.def
+set trunk_list [open $result_dir/10_detail_route.trunk_nets w]
+foreach net [concat {*}[dict values [trunk_nets]]] {
+  puts $trunk_list [$net getName]
+}
+close $trunk_list

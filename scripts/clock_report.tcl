@@ -17,6 +17,42 @@ if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
   puts "parasitics: placement estimate"
 }
 
+# Stages from the clock pin to a sink: each driver, its cell, the arrival of the edge that it passes on
+# and the delay it adds with its net. The edge is the sink's rising one, turned over by each inverter.
+proc clock_stages {sink} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $sink]
+  set edge rise
+  set stages {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+    set cell [get_lib_cells */[[$inst getMaster] getName]]
+    set stages [linsert $stages 0 [list [$inst getName] [regsub {^.*__} [get_name $cell] {}] \
+      [get_property $pin arrival_max_$edge]]]
+    if {[get_property $cell is_inverter]} {
+      set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    }
+    set input [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+    set net [$input getNet]
+  }
+  set previous 0.0
+  set table {}
+  foreach stage $stages {
+    lassign $stage name cell arrival
+    lappend table [list $name $cell $arrival [expr {$arrival - $previous}]]
+    set previous $arrival
+  }
+  set arrival [get_property [get_pins $sink] arrival_max_rise]
+  lappend table [list $sink sink $arrival [expr {$arrival - $previous}]]
+  return $table
+}
+
 set failures {}
 
 # Every SRAM's port 0 clock must be a sink
@@ -125,6 +161,12 @@ foreach clock [all_clocks] {
     $name [llength $sinks] $earliest $latest $skew $clock_max_insertion $clock_max_skew]
   puts "  latest $late_pin"
   puts "  earliest $early_pin"
+  foreach {kind pin} [list latest $late_pin earliest $early_pin] {
+    puts "  stages to the $kind sink:"
+    foreach stage [clock_stages $pin] {
+      puts [format "    %-48s %-10s %6.3f %6.3f" {*}$stage]
+    }
+  }
   if {$latest > $clock_max_insertion} {
     lappend failures [format "%s: insertion %.3f ns over %.2f ns" $name $latest $clock_max_insertion]
   }
