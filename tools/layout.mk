@@ -85,7 +85,7 @@ layout-eco: $(LAYOUT_DIR)/12_eco.odb
 $(LAYOUT_DIR)/8_cts.odb: $(LAYOUT_DIR)/7_trial_cts.odb $(LAYOUT_HOOKS)
 $(LAYOUT_DIR)/9_global_route.odb: $(LAYOUT_DIR)/8_cts.odb $(LAYOUT_HOOKS)
 $(LAYOUT_DIR)/10_detail_route.odb: $(LAYOUT_DIR)/9_global_route.odb $(LAYOUT_HOOKS)
-$(LAYOUT_DIR)/11_finish.odb: $(LAYOUT_DIR)/10_detail_route.odb
+$(LAYOUT_DIR)/11_finish.odb: $(LAYOUT_DIR)/10_detail_route.odb flow/widen_trunk.py
 $(LAYOUT_DIR)/12_eco.odb: $(LAYOUT_DIR)/11_finish.odb $(LAYOUT_HOOKS)
 
 # The last stage's DEF is the final layout; with LAYOUT_FINAL_STAGE=12_eco, the ECO's
@@ -101,6 +101,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 # Hand-off views, each Liberty and SPEF in a session of one corner, from constraints without the
 # driving cells, which a timing model would count into every arc
 VIEW_FILES = $(VIEWS_DIR)/$(LAYOUT_TOP).gds $(VIEWS_DIR)/$(LAYOUT_TOP).lef $(VIEWS_DIR)/$(LAYOUT_TOP).v \
+	$(VIEWS_DIR)/$(LAYOUT_TOP)_pg.v \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(LAYOUT_TOP)_$(mode).sdc) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LAYOUT_TOP)_$(corner).lib $(VIEWS_DIR)/$(LAYOUT_TOP)_$(corner).spef)
 
@@ -116,7 +117,8 @@ $(VIEWS_DIR)/$(LAYOUT_TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(LAYOUT_TOP).lef $(VIEWS_DIR)/$(LAYOUT_TOP).v &: $(LAYOUT_DIR)/$(LAYOUT_FINAL_STAGE).odb flow/views_block.tcl
+$(VIEWS_DIR)/$(LAYOUT_TOP).lef $(VIEWS_DIR)/$(LAYOUT_TOP).v $(VIEWS_DIR)/$(LAYOUT_TOP)_pg.v &: \
+		$(LAYOUT_DIR)/$(LAYOUT_FINAL_STAGE).odb flow/views_block.tcl
 	@mkdir -p $(VIEWS_DIR)/logs
 	LAYOUT_FINAL_STAGE=$(LAYOUT_FINAL_STAGE) $(LAYOUT_RUN) flow/views_block.tcl > $(VIEWS_DIR)/logs/block.log 2>&1 \
 		|| (tail -20 $(VIEWS_DIR)/logs/block.log; exit 1)
