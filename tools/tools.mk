@@ -81,3 +81,9 @@ equivalence: eqcheck
 equivalence-placed: $(LAYOUT_DIR)/6_detail_place.odb
 	$(MAKE) -f tools/tools.mk eqcheck EQCHECK_NETLIST=$(LAYOUT_DIR)/6_detail_place.v EQCHECK_STAGES= \
 	  EQCHECK_SCAN=1 EQCHECK_DIR=build/layout_equivalence
+
+# Simulators of the array-index unit test, each with {filelist}, {top} and {work}: the sign-off's bench
+# simulator and the four-state simulator
+ARRAY_FOLD_BENCH_SIMULATOR ?= verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir {work}/obj \
+  -o array_fold --top-module {top} -f {filelist} && {work}/obj/array_fold
+ARRAY_FOLD_FOUR_STATE_SIMULATOR ?= $(POPPY) sim -f {filelist} --top {top} --threads 1
