@@ -36,6 +36,19 @@ cases-check:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/bench
 
+# Proofs that the sign-off's surviving mutants change no output, each also run on a change that must fail
+.PHONY: formal-mutants
+formal-mutants:
+	$(PYTHON) tests/formal/mutant_equivalence.py
+	$(PYTHON) tests/formal/mutant_equivalence.py --selftest-bad
+
+# An out-of-range write to a negatively indexed array in the bench simulator and the four-state simulator; fails
+# while the two differ
+.PHONY: array-fold
+array-fold:
+	ARRAY_FOLD_BENCH_SIMULATOR='$(ARRAY_FOLD_BENCH_SIMULATOR)' \
+	  ARRAY_FOLD_FOUR_STATE_SIMULATOR='$(ARRAY_FOLD_FOUR_STATE_SIMULATOR)' tests/unit/array_fold/run.sh
+
 # Constraints and taps of the placed design
 early: $(LAYOUT_DIR)/6_detail_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_DIR)/6_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff/early

@@ -154,3 +154,51 @@ Bench runs are named by their plusargs (``test=NAME``). Model checks are ``pytho
      - Each bank's clock gate also opens while its domain's reset is asserted.
      - Bench: ``test=registers`` and ``test=reset_sweep``, reset values read from a random start state; the
        unmixed output of frames after a reset against the identity set.
+   * - R19
+     - Sign-off mutant: bit 27 of the element address of one write to ``kr_tentative``'s window inverted, which
+       puts the address out of the array's range. The language drops such a write, but the bench simulator
+       folds it back onto element -2, so the mutant simulates as the original and survives the bench.
+     - low
+     - None in the design. With the mutant applied to a copy of the RTL, the bench in the four-state simulator
+       fails 10 of its 12 runs (all but the two ``test=reset_sweep`` runs, which stream no frames).
+     - ``make array-fold``: a small array written out of range in both simulators, which fails while they differ.
+   * - R20
+     - Sign-off mutant: the first stage of ``kr_csr``'s acknowledge synchronizer without its reset, so it goes on
+       sampling the pix side's acknowledge during ``cfg_rst_n``.
+     - none
+     - None needed. The reset drops the request level at once, and the pix side drops its acknowledge within
+       three ``pix_clk`` cycles (50 ns with a late synchronizer stage). The front end leaves reset at the second
+       ``cfg_clk`` edge after the pin rises, more than 240 ns after it fell, so the stage holds 0 by then like
+       the reset one, and no port can differ.
+     - Bench: ``test=reset_sweep``, ``cfg_rst_n`` alone and with ``pix_rst_n`` while the acknowledge is high, at
+       200, 240 and 400 ns, then a read in the first cycle after the reset whose ``csr_ack`` must rise at the
+       sixth to eighth ``cfg_clk`` edge after the pin rises.
+   * - R21
+     - Sign-off mutant: bit 3 of the IR residual product (``ir_low`` in ``kr_guided_filter``) stuck at 1.
+     - none
+     - None needed. The residual step keeps bits 10 and up of a sum whose low seven bits come from that product
+       alone, so bit 3 never carries into the result.
+     - ``make formal-mutants``: the mutated module proven equal to the original signal by signal (6,306
+       equivalences), and a copy with bit 10 stuck instead fails the proof.
+   * - R22
+     - Sign-off mutants: the enable of ``kr_line_buffer``'s word 2 clock gate inverted, or its slot comparison
+       inverted, so the word 2 registers load in the wrong slots of each group of eight columns.
+     - none
+     - None needed. Word 2 carries columns 5 to 7 of a group (column 5 in part) and is read only while they
+       leave. Row beats start at column 0 and advance one a clock, and no SRAM read is captured after slot 3 of a
+       group, so both mutants load word 2 before column 5 leaves. Their other loads come while columns 0 to 4
+       leave, which do not read word 2, or while no column is valid and the output registers hold.
+     - ``make formal-mutants``: each mutated module proven equal to the original at every output, by induction
+       over ten cycles and from a start of zeros for eleven, for the row stream of the stream input (a row's
+       beats on consecutive clocks from column 0, none in reset, scan shift off), with the clock gates taken
+       as register enables. A copy that loads word 2 in slot 1 fails the proof.
+   * - R23
+     - Sign-off mutant of the control draw: the ``write_slot & ~row_odd`` term of SRAM 0's enable in
+       ``kr_guided_filter`` stuck at 1, so that SRAM is enabled in every cycle of a pair's access window.
+     - none
+     - None needed. The extra accesses are reads of the word last addressed, whose data arrives when neither
+       lane takes that SRAM, reads on output row 0, whose data the update ignores, and on odd rows the six
+       writes of even rows. An odd row carries each pair's sums unchanged from the words read in the same slot,
+       so those writes store what was just read. A row cut short by TUSER can leave a wrong word at its last
+       pair, but the next frame's row 0 writes every pair before any read.
+     - Argument only. A proof needs the SRAM contents.

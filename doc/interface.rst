@@ -606,4 +606,6 @@ still high after ``cfg_rst_n`` rises is taken as a new transfer.
    * - both resets together
      - the registers take their reset values, and the transfer in flight is not performed after the reset
    * - a request in the first ``cfg_clk`` cycle after a reset ends
-     - taken as soon as the front end leaves reset and performed once, after the pix side has left reset
+     - taken as soon as the front end leaves reset and performed once, after the pix side has left reset. After
+       ``cfg_rst_n`` the acknowledge of a transfer cut by the reset has fallen by then, so the request is taken at
+       the third rising edge of ``cfg_clk`` after the pin rises and ``csr_ack`` rises 3 to 5 cycles later

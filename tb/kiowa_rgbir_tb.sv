@@ -152,8 +152,9 @@ module kiowa_rgbir_tb;
   int script_frames;
   int num_matrices;
 
-  // clock count, at each rising pix_clk edge
+  // clock counts, at each rising edge of pix_clk and of cfg_clk
   longint cycle;
+  longint cfg_cycle;
 
   // results
   int errors;
@@ -214,6 +215,7 @@ module kiowa_rgbir_tb;
   realtime pix_release_time;
   realtime last_release_time;
   realtime last_ack_time;
+  longint last_ack_cfg_cycle;
 
   // messages
 
@@ -267,6 +269,7 @@ module kiowa_rgbir_tb;
     forever begin
       #(CFG_PERIOD_NS / 2.0);
       cfg_clk = 1'b1;
+      cfg_cycle++;
       #(CFG_PERIOD_NS / 2.0);
       cfg_clk = 1'b0;
     end
@@ -399,8 +402,9 @@ module kiowa_rgbir_tb;
     end
     acknowledged = 1'b1;
     last_ack_time = $realtime;
+    last_ack_cfg_cycle = cfg_cycle;
     read_data = csr_rdata;
-    if (write && read_data != 16'h0000) begin
+    if (write && read_data !== 16'h0000) begin
       fail($sformatf("csr_rdata 0x%04h after a write of 0x%02h, expected 0", read_data, address));
     end
 
@@ -436,7 +440,7 @@ module kiowa_rgbir_tb;
   task automatic csr_check(logic [7:0] address, logic [15:0] wanted, logic [15:0] mask, string label);
     logic [15:0] data;
     csr_read_register(address, data);
-    if ((data & mask) != (wanted & mask)) begin
+    if ((data & mask) !== (wanted & mask)) begin
       fail($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h (mask 0x%04h)", label, address, data,
                      wanted, mask));
     end
@@ -498,7 +502,7 @@ module kiowa_rgbir_tb;
       @(negedge cfg_clk);
       if (!cfg_rst_n && csr_ack) fail("csr_ack high during cfg_rst_n");
       if (cfg_rst_n && csr_ack && !host_active) fail("csr_ack high with no transfer");
-      if (!csr_ack && csr_rdata != 16'h0000) fail($sformatf("csr_rdata 0x%04h while csr_ack is low", csr_rdata));
+      if (!csr_ack && csr_rdata !== 16'h0000) fail($sformatf("csr_rdata 0x%04h while csr_ack is low", csr_rdata));
     end
   endtask
 
@@ -954,6 +958,7 @@ module kiowa_rgbir_tb;
     end
   endfunction
 
+  // Case inequality here and in the register checks, so an unknown value fails in a four-state simulator
   function automatic void check_beat();
     int s;
     int width;
@@ -961,16 +966,16 @@ module kiowa_rgbir_tb;
     logic [23:0] wanted;
     s = monitor_frame;
     width = frame_width[s];
-    if (m_axis_tuser != (monitor_row == 0 && monitor_column == 0)) begin
+    if (m_axis_tuser !== (monitor_row == 0 && monitor_column == 0)) begin
       fail($sformatf("%s: TUSER %0d at row %0d column %0d", frame_label(s), m_axis_tuser, monitor_row, monitor_column));
     end
-    if (m_axis_tlast != (monitor_column == width - 1)) begin
+    if (m_axis_tlast !== (monitor_column == width - 1)) begin
       fail($sformatf("%s: TLAST %0d at row %0d column %0d", frame_label(s), m_axis_tlast, monitor_row, monitor_column));
     end
     if (!column_known(s, monitor_row, monitor_column)) return;
     index = frame_expect[s] + monitor_row * width + monitor_column;
     wanted = expected[index];
-    if (m_axis_tdata != wanted) begin
+    if (m_axis_tdata !== wanted) begin
       frame_mismatches[s]++;
       if (frame_alternative[s] < 0) begin
         errors++;
@@ -982,7 +987,7 @@ module kiowa_rgbir_tb;
     end
     if (frame_alternative[s] >= 0) begin
       index = frame_alternative[s] + monitor_row * width + monitor_column;
-      if (m_axis_tdata != expected[index]) frame_alternative_mismatches[s]++;
+      if (m_axis_tdata !== expected[index]) frame_alternative_mismatches[s]++;
     end
   endfunction
 
@@ -1180,7 +1185,8 @@ module kiowa_rgbir_tb;
   // Pin edges closer than this to a clock edge may land on either side of it
   localparam real RACE_NS = 0.5;
 
-  task automatic reset_trial(int mode, bit write, int step, int trial, int placement = AT_STEP);
+  task automatic reset_trial(int mode, bit write, int step, int trial, int placement = AT_STEP,
+                             real length_ns = RESET_NS);
     logic [15:0] previous;
     logic [15:0] value;
     logic [15:0] read_data;
@@ -1197,6 +1203,9 @@ module kiowa_rgbir_tb;
     realtime access_time;
     realtime arrival;
     realtime edge_before_arrival;
+    realtime cfg_release;
+    longint release_cfg_cycle;
+    longint ack_edge;
     longint cycles_to_arrival;
     bit decisive;
     bit ack_expected;
@@ -1206,7 +1215,8 @@ module kiowa_rgbir_tb;
     cfg = mode != MODE_PIX;
     previous = 16'h1000 + 16'(trial * 7);
     value = 16'h8000 + 16'(trial * 13);
-    label = $sformatf("reset trial %0d (%s, %s, step %0d)", trial, mode_name(mode), access_name(write), step);
+    label = $sformatf("reset trial %0d (%s, %s, step %0d, %0.0f ns)", trial, mode_name(mode), access_name(write),
+                      step, length_ns);
 
     // known state
     host_acquire();
@@ -1231,13 +1241,13 @@ module kiowa_rgbir_tb;
       BEFORE_ARRIVAL: begin
         reset_at = edge_before_arrival + RACE_NS
                    + random_fraction() * (arrival - edge_before_arrival - 2.0 * RACE_NS);
-        label = $sformatf("reset trial %0d (%s, %s, %0.2f ns before the acknowledge reaches the front end)",
-                          trial, mode_name(mode), access_name(write), arrival - reset_at);
+        label = $sformatf("reset trial %0d (%s, %s, %0.0f ns, %0.2f ns before the acknowledge reaches the front end)",
+                          trial, mode_name(mode), access_name(write), length_ns, arrival - reset_at);
       end
       AFTER_ARRIVAL: begin
         reset_at = arrival + RACE_NS + random_fraction() * (pix_period_ns - 2.0 * RACE_NS);
-        label = $sformatf("reset trial %0d (%s, %s, %0.2f ns after the acknowledge reaches the front end)",
-                          trial, mode_name(mode), access_name(write), reset_at - arrival);
+        label = $sformatf("reset trial %0d (%s, %s, %0.0f ns, %0.2f ns after the acknowledge reaches the front end)",
+                          trial, mode_name(mode), access_name(write), length_ns, reset_at - arrival);
       end
       default: begin
         reset_at = $realtime + 10.0 * CFG_PERIOD_NS + (real'(step) + random_fraction()) * pix_period_ns;
@@ -1254,7 +1264,7 @@ module kiowa_rgbir_tb;
     fork
       begin
         #(reset_at - $realtime);
-        pulse_resets(pix, cfg, RESET_NS);
+        pulse_resets(pix, cfg, length_ns);
       end
       begin
         repeat (10) @(negedge cfg_clk);
@@ -1264,8 +1274,21 @@ module kiowa_rgbir_tb;
         if (!acknowledged) begin
           // access in the first cfg_clk cycle after the reset ends
           if (!cfg_rst_n) @(posedge cfg_rst_n);
+          cfg_release = $realtime;
+          release_cfg_cycle = cfg_cycle;
           csr_transfer(1'b0, EPSILON, 16'h0000, 1'b1, first_data, first_read);
           if (!first_read) fail($sformatf("%s: read at the end of the reset not acknowledged", label));
+
+          // After cfg_rst_n the front end takes it at the third rising cfg_clk edge, and csr_ack rises 3 to 5
+          // edges later. A pin edge inside the race window may count as one edge early.
+          if (first_read && cfg) begin
+            ack_edge = last_ack_cfg_cycle - release_cfg_cycle;
+            if (ack_edge > 8 || ack_edge < (cfg_edge_near(cfg_release) ? 5 : 6)) begin
+              fail($sformatf("%s: csr_ack for the read in the first cycle after cfg_rst_n at cfg_clk edge %0d, %s",
+                             label, ack_edge, "expected edge 6 to 8"));
+            end
+            first_ack_edges[ack_edge > 8 ? 9 : ack_edge]++;
+          end
         end
       end
     join
@@ -1328,6 +1351,15 @@ module kiowa_rgbir_tb;
   int outcome_before;
   int outcome_after;
   int outcome_abandoned;
+  int first_ack_edges [10];
+
+  // whether time t lies within the race window of a rising cfg_clk edge
+  function automatic bit cfg_edge_near(realtime t);
+    real phase;
+    phase = (t - cfg_phase_ns - CFG_PERIOD_NS / 2.0) / CFG_PERIOD_NS;
+    phase = (phase - $floor(phase)) * CFG_PERIOD_NS;
+    return phase > CFG_PERIOD_NS - RACE_NS || phase < RACE_NS;
+  endfunction
 
   // A pix reset while the host holds csr_req after the acknowledge: csr_ack and csr_rdata hold, and the next
   // read returns its own data.
@@ -1431,6 +1463,7 @@ module kiowa_rgbir_tb;
     realtime start;
     int span;
     int trial;
+    real long_resets [3] = '{RESET_NS, 240.0, 400.0};
 
     power_on_reset(RESET_NS);
     check_version();
@@ -1464,7 +1497,20 @@ module kiowa_rgbir_tb;
       reset_trial(MODE_PIX, index[0], 0, trial, index < 12 ? BEFORE_ARRIVAL : AFTER_ARRIVAL);
       trial++;
     end
+
+    // cfg_rst_n, alone and with pix_rst_n, while the pix side's acknowledge is still high, at the minimum
+    // length and above it
+    foreach (long_resets[length]) begin
+      for (int mode = MODE_CFG; mode <= MODE_BOTH; mode++) begin
+        for (int index = 0; index < 4; index++) begin
+          reset_trial(mode, index[0], 0, trial, index < 2 ? BEFORE_ARRIVAL : AFTER_ARRIVAL, long_resets[length]);
+          trial++;
+        end
+      end
+    end
     note($sformatf("%0d reset trials", trial));
+    note($sformatf("csr_ack of the first read after cfg_rst_n at cfg_clk edge 5, 6, 7, 8: %0d, %0d, %0d, %0d trials",
+                   first_ack_edges[5], first_ack_edges[6], first_ack_edges[7], first_ack_edges[8]));
 
     for (int index = 0; index < 4; index++) begin
       early_drop_trial(index[0], 1 + index / 2, index);
@@ -1624,6 +1670,7 @@ module kiowa_rgbir_tb;
 
   initial begin
     cycle = 0;
+    cfg_cycle = 0;
     errors = 0;
     printed = 0;
     finished = 1'b0;
@@ -1652,6 +1699,7 @@ module kiowa_rgbir_tb;
     pix_release_time = 0;
     last_release_time = 0;
     last_ack_time = 0;
+    last_ack_cfg_cycle = 0;
     traffic_on = 1'b0;
 
     pix_clk = 1'b0;
