@@ -20,6 +20,104 @@ global_route -congestion_report_file $result_dir/9_global_route.congestion.rpt -
 estimate_parasitics -global_routing
 report_corners $repair_corners
 
+# Early branches of pix_clk held back on the global routes, ahead of the repairs. From the hubs down to the
+# leaf drivers, a driver whose sinks all arrive more than a margin before the latest sink takes the next
+# weaker cell of its kind, unless its output slew then passes the level's limit or one of its sinks comes
+# within a guard of the latest, since the global routes foretell the routed arrivals to about 0.1 ns.
+proc late_below_drivers {} {
+  set late [dict create]
+  set overall 0.0
+  foreach pin [all_registers -clock_pins -clock [get_clocks pix_clk]] {
+    set arrival [get_property $pin arrival_max_rise]
+    set overall [expr {max($overall, $arrival)}]
+    set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {![dict exists $late $inst] || [dict get $late $inst] < $arrival} {
+        dict set late $inst $arrival
+      }
+      set input [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return [list $overall $late]
+}
+
+proc output_slew {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+    }
+  }
+}
+
+proc trim_level {insts slew_limit} {
+  set db [ord::get_db]
+  lassign [late_below_drivers] overall late
+  set swapped {}
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $late $inst] && $overall - [dict get $late $inst] > $::clock_trim_margin
+        && [dict exists $::clock_weaker_cells $master]} {
+      $inst swapMaster [$db findMaster [dict get $::clock_weaker_cells $master]]
+      lappend swapped [list $inst $master]
+    }
+  }
+  lassign [late_below_drivers] after late
+  set kept 0
+  foreach item $swapped {
+    lassign $item inst master
+    if {[output_slew $inst] > $slew_limit || [dict get $late $inst] > $overall - $::clock_trim_guard} {
+      $inst swapMaster [$db findMaster $master]
+    } else {
+      incr kept
+    }
+  }
+  return $kept
+}
+
+set block [ord::get_db_block]
+# Leaf drivers of SRAM clock pins keep their cell, since a weaker one breaks the pins' slew at the typical
+# corner long before the slow corner's limit
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  set leaf [expr {[string match clock_leaf_* [$inst getName]] || ($gated ne "NULL" && [$gated getNet] ne "NULL")}]
+  if {$leaf} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[[[$load getInst] getMaster] isBlock]} {
+            set leaf 0
+          }
+        }
+      }
+    }
+  }
+  if {$leaf} {
+    lappend leaf_drivers $inst
+  }
+}
+set levels {}
+for {set level [expr {[llength $clock_tree_levels] / 2 - 1}]} {$level >= 1} {incr level -1} {
+  lappend levels [lmap inst [$block getInsts] {expr {[string match clock_level${level}_* [$inst getName]] ? $inst : [continue]}}]
+}
+
+set kept {}
+foreach insts $levels {
+  for {set step 0} {$step < 2} {incr step} {
+    lappend kept [trim_level $insts $clock_trim_slew]
+  }
+}
+for {set step 0} {$step < 2} {incr step} {
+  lappend kept [trim_level $leaf_drivers $clock_leaf_slew]
+}
+lassign [late_below_drivers] overall late
+puts "clock trim: latest [format %.3f $overall] ns, weaker cells kept by level and step: $kept"
+
 # Repair on the global routes, rerouting only the nets that it touched
 global_route -start_incremental
 repair_design -case_ports

@@ -94,31 +94,72 @@ set scan_band_width 100.0
 set place_density 0.60
 
 # Trial clock tree
-# At the slow corner a clkbuf_16 stage takes about 0.6 ns on these loads and a clkinv_16 stage about
-# 0.35 ns, so the trunk and the levels above the leaves are inverter pairs. With buffers alone the
-# trial tree reached 4.1 ns. Sign-off holds register clock pins to 150 ps at the typical corner, which
-# one sdlclkp_4 keeps for about 12 registers within 100 um (half-perimeter) and one clkbuf_16 for
-# about 28. With a little margin, each clock gate is copied for every group of 11 registers, and tree
-# leaves take at most 26.
-set clock_root_cell sky130_fd_sc_hd__clkbuf_16
-set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
-# The _8 cells are left out: routed at the slow corner, a clkbuf_8 took 0.47 to 0.50 ns on 0.08 pF, as
-# long as a clkbuf_16 on twice that load, and its slower edge delayed the level below.
-set clock_tree_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
+# Sign-off holds register clock pins to 150 ps at the typical corner, which one sdlclkp_4 keeps for about
+# 12 registers within 100 um (half-perimeter) and one clkbuf_16 for about 28. With a little margin, each
+# clock gate is copied for every group of 11 registers, and a leaf buffer takes at most 26 within 250 um.
 set clock_gate_fanout 11
-set clock_leaf_fanout 26
 set clock_gate_span 100.0
+set clock_leaf_fanout 26
+set clock_leaf_span 250.0
+set clock_leaf_cell sky130_fd_sc_hd__clkbuf_16
 set clock_max_insertion 3.5
 set clock_max_skew 0.6
-# The tree aims below the 0.4 ns clock slew limit: sharper edges shorten every level, and the
-# clock gates' output edges at the typical corner follow their input edges.
-set clock_slew_aim 0.3
 
-# The tree builder prices its wires below what the routed trunk at double width carries (1.3 to 1.6
-# times), so its drivers of gates and leaves take at most 0.12 of their capacitance limit, about
-# 0.17 pF for a clkinv_16. At the full limit these nets reached 0.51 ns at the slow corner, and at
-# 0.15 of it 0.41 ns.
+# Above the leaves every driver is a clkinv_16, the fastest clock cell at the slow corner. It keeps its
+# edge within the 0.4 ns clock slew limit up to about 0.33 pF, so that is the most any level may carry.
+# The two lower levels group their inputs by load. The hubs stand together near the middle of the leaf
+# drivers, moved a tenth of the way toward the pin, and each drives a run of the level below by angle; a
+# bank of two inverters beside them drives the hubs, and a trunk repeater and the root at the pin share
+# the way from the pin. That is six inverters from the pin to a leaf driver.
+set clock_tree_inverter sky130_fd_sc_hd__clkinv_16
+set clock_tree_levels {load 0.30 load 0.33 sectors 12 bank 2}
+set clock_hub_shift 0.1
+set clock_hub_load 0.30
+
+# Loads are estimated from the routed trunk of earlier runs: 0.18 fF for each micron of the rectilinear
+# spanning tree of driver and inputs, and 1.8 fF for the via stack at each input.
+set clock_wire_cap 0.00018
+set clock_via_cap 0.0018
+
+# The configuration clock's tree comes from the tree builder. It aims below the 0.4 ns clock slew
+# limit, and its drivers of gates and leaves take at most 0.12 of their capacitance limit, since it
+# prices its wires below what the routed trunk at double width carries.
+set clock_tree_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
+set clock_slew_aim 0.3
 set clock_sink_cap_derate 0.12
+
+# Skew trim on the global routes. A driver whose sinks all arrive more than the margin before the
+# latest takes the next weaker cell, while its output slew at the slow corner stays within 0.34 ns, or
+# 0.23 ns for a leaf driver, which keeps the register clock pins within 150 ps at the typical corner.
+# Weaker gates and leaf buffers than these broke that limit.
+set clock_trim_margin 0.08
+set clock_trim_guard 0.08
+set clock_trim_slew 0.34
+set clock_leaf_slew 0.23
+set clock_weaker_cells {
+  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8
+  sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
+  sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2
+}
+
+# Where the trunk ends: the middle of the leaf drivers, moved toward the clock pin by a share of the way
+proc clock_hub_point {entries} {
+  set x 0.0
+  set y 0.0
+  foreach entry $entries {
+    set x [expr {$x + [lindex $entry 1] / [llength $entries]}]
+    set y [expr {$y + [lindex $entry 2] / [llength $entries]}]
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin [[lindex [[$block findBTerm pix_clk] getBPins] 0] getBBox]
+  set pin_x [expr {[$pin xCenter] / double($dbu)}]
+  set pin_y [expr {[$pin yCenter] / double($dbu)}]
+  return [list [expr {$x + $::clock_hub_shift * ($pin_x - $x)}] [expr {$y + $::clock_hub_shift * ($pin_y - $y)}]]
+}
 
 # Libraries, saved database, constraints and wire values of a stage. From the tree on, port delays
 # count from the clock's propagated arrival.
@@ -262,9 +303,6 @@ set leaf_driver_sizes {
   sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__sdlclkp_4
 }
 
-# Routed at double width, the trunk on met5 carries about 0.25 fF per micron
-set trunk_met5_cap 0.25
-
 # Repair margins. Hold keeps 0.15 ns at the fast corner for what extraction adds to the estimates.
 set setup_margin 0.0
 set hold_margin 0.15
@@ -320,6 +358,31 @@ proc load_corners {stage corners {constraints 1}} {
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use
   set_routing_layers -signal $::signal_layers -clock $::trunk_layers
+}
+
+# A routed DEF with both repair corners, the constraints behind the tree and the supplies of the floorplan
+proc load_routed_def {def} {
+  set_thread_count $::thread_count
+  define_corners {*}$::repair_corners
+  foreach corner $::repair_corners {
+    read_liberty -corner $corner [dict get $::corner_libs $corner]
+    read_liberty -corner $corner $::sram_lib
+  }
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  read_lef $::sram_lef
+  read_def $def
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use
+  set_propagated_clock [all_clocks]
+  add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+  add_global_connection -net VDD -pin_pattern {^VPB$}
+  add_global_connection -net VDD -pin_pattern {^vccd1$}
+  add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+  add_global_connection -net VSS -pin_pattern {^VNB$}
+  add_global_connection -net VSS -pin_pattern {^vssd1$}
 }
 
 # Worst paths of each corner, then the worst slack and total negative slack over all corners
