@@ -85,8 +85,20 @@ layout-eco: $(LAYOUT_DIR)/12_eco.odb
 $(LAYOUT_DIR)/8_cts.odb: $(LAYOUT_DIR)/7_trial_cts.odb $(LAYOUT_HOOKS)
 $(LAYOUT_DIR)/9_global_route.odb: $(LAYOUT_DIR)/8_cts.odb $(LAYOUT_HOOKS)
 $(LAYOUT_DIR)/10_detail_route.odb: $(LAYOUT_DIR)/9_global_route.odb $(LAYOUT_HOOKS)
-$(LAYOUT_DIR)/11_finish.odb: $(LAYOUT_DIR)/10_detail_route.odb flow/widen_trunk.py
+$(LAYOUT_DIR)/11_finish.odb: $(LAYOUT_DIR)/11_widened.def
 $(LAYOUT_DIR)/12_eco.odb: $(LAYOUT_DIR)/11_finish.odb $(LAYOUT_HOOKS)
+
+# Three passes over the clock nets above the leaves, each drawing at full width what the router narrowed
+WIDEN_PASSES = 1 2 3
+$(LAYOUT_DIR)/11_widened.def: $(LAYOUT_DIR)/10_detail_route.odb flow/11_widen.tcl flow/widen_trunk.py \
+		$(LAYOUT_INPUTS) $(LAYOUT_HOOKS)
+	cp $(LAYOUT_DIR)/10_detail_route.def $(LAYOUT_DIR)/11_widen_0.def
+	for pass in $(WIDEN_PASSES); do \
+	  WIDEN_PASS=$$pass $(LAYOUT_RUN) flow/11_widen.tcl > $(LAYOUT_DIR)/logs/11_widen_$$pass.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/logs/11_widen_$$pass.log; exit 1; }; \
+	  grep '^widened' $(LAYOUT_DIR)/logs/11_widen_$$pass.log; \
+	done
+	cp $(LAYOUT_DIR)/11_widen_$(lastword $(WIDEN_PASSES)).def $@
 
 # The last stage's DEF is the final layout; with LAYOUT_FINAL_STAGE=12_eco, the ECO's
 $(FINAL_DEF): $(LAYOUT_DIR)/$(LAYOUT_FINAL_STAGE).odb
