@@ -128,6 +128,10 @@ set clock_tree_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
 set clock_slew_aim 0.3
 set clock_sink_cap_derate 0.12
 
+# Pin access of the clock nets above the leaves may run below met4 for at most 8 um, as the clock-net
+# check allows
+set clock_stub_limit 8.0
+
 # Skew trim on the global routes. A driver whose sinks all arrive more than the margin before the
 # latest takes the next weaker cell, while its output slew at the slow corner stays within 0.34 ns, or
 # 0.23 ns for a leaf driver, which keeps the register clock pins within 150 ps at the typical corner.
