@@ -108,11 +108,11 @@ for {set level [expr {[llength $clock_tree_levels] / 2 - 1}]} {$level >= 1} {inc
 
 set kept {}
 foreach insts $levels {
-  for {set step 0} {$step < 2} {incr step} {
+  for {set step 0} {$step < $clock_trim_steps} {incr step} {
     lappend kept [trim_level $insts $clock_trim_slew]
   }
 }
-for {set step 0} {$step < 2} {incr step} {
+for {set step 0} {$step < $clock_trim_steps} {incr step} {
   lappend kept [trim_level $leaf_drivers $clock_leaf_slew]
 }
 lassign [late_below_drivers] overall late

@@ -133,11 +133,13 @@ set clock_sink_cap_derate 0.12
 set clock_stub_limit 8.0
 
 # Skew trim on the global routes. A driver whose sinks all arrive more than the margin before the
-# latest takes the next weaker cell, while its output slew at the slow corner stays within 0.34 ns, or
-# 0.23 ns for a leaf driver, which keeps the register clock pins within 150 ps at the typical corner.
-# Weaker gates and leaf buffers than these broke that limit.
+# latest takes the next weaker cell, in up to two steps, while its output slew at the slow corner stays
+# within 0.34 ns, or 0.23 ns for a leaf driver, which keeps the register clock pins within 150 ps at the
+# typical corner, and while its sinks stay a guard clear of the latest. Weaker gates and leaf buffers than
+# these broke the clock-pin slew; a guard of 0.08 ns let trimmed branches become the latest once routed.
 set clock_trim_margin 0.08
-set clock_trim_guard 0.08
+set clock_trim_guard 0.10
+set clock_trim_steps 2
 set clock_trim_slew 0.34
 set clock_leaf_slew 0.23
 set clock_weaker_cells {
