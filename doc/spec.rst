@@ -1057,43 +1057,65 @@ logic, the scan pins on the south edge.
 Clock plan
 ----------
 
-The clock enters at the southwest corner, while most flops and the macro columns lie east of it. A trunk of
-repeaters carries it on met5 (met4 for vertical runs) at double width and double spacing to a spine along the
-strips, and the tree builder builds the leaves below it. Every clock net above the leaf buffers stays on met4 or
-met5 at double width and spacing. The budget at the slow corner with derates:
+The clock enters at the southwest corner, while most flops and the macro columns lie east of it. The tree above
+the leaves is built by script from the placed leaf drivers, with six inverting levels from the pin to every leaf
+driver, all clkinv_16. A clkinv_16 keeps its edge within the 0.4 ns clock slew limit at the slow corner up to about
+0.33 pF, which is about 1,500 um of the routed clock wire (0.155 fF/um with double width and spacing), so no level
+may carry more.
 
-.. list-table::
+.. list-table:: pix_clk tree, from the pin
    :header-rows: 1
-   :widths: 45 25 30
+   :widths: 22 38 20 20
 
    * - Level
-     - Cell
-     - Budget (ns)
-   * - root buffer at the pin
-     - clkbuf_16
-     - 0.35
-   * - two met5 trunk repeaters, the last driving the spine
-     - clkbuf_16
-     - 1.00
-   * - spine and rib drivers
-     - clkbuf_16, clkbuf_8
-     - 0.90
-   * - leaf clock gates or leaf buffers
-     - sdlclkp_4, clkbuf_8
-     - 0.75
-   * - margin
-     -
-     - 0.50
+     - Placement and grouping
+     - Count
+     - Delay, extracted (ns)
+   * - root
+     - at the clock pin
+     - 1
+     - 0.55 (port drive included)
+   * - trunk repeater
+     - on the way to the hubs, where it and the root see the same load
+     - 1
+     - 0.42
+   * - bank
+     - beside the hubs, a tenth of the way from the middle of the leaf drivers toward the pin
+     - 2
+     - 0.48 to 0.49
+   * - hubs
+     - at the bank, each driving a run of regions by angle with the loads evened out; a hub whose load passes
+       0.30 pF moves toward its regions
+     - 12
+     - 0.36 to 0.42
+   * - regions
+     - at the middle of their taps, grouped to at most 0.33 pF
+     - 23
+     - 0.31 to 0.49
+   * - taps
+     - at the middle of their leaf drivers, grouped to at most 0.30 pF
+     - 78
+     - 0.29 to 0.39
+   * - leaf drivers
+     - a clock gate copy for every eleven registers within 100 um, or a clkbuf_16 leaf buffer for up to 26 free
+       registers or SRAM clock pins within 250 um
+     - 1,267
+     - 0.31 to 0.56
+
+Loads are estimated as 0.18 fF for each micron of the rectilinear spanning tree of a driver and its inputs plus
+1.8 fF for the via stack at each input. On the global routes, before the repairs, a driver whose sinks all arrive
+more than 0.08 ns before the latest sink takes the next weaker cell of its kind (clkinv_8, clkinv_4 and so on,
+sdlclkp_2, clkbuf_8 or clkbuf_4), as long as its output slew stays within 0.34 ns (0.23 ns for a leaf driver) and
+its sinks stay 0.10 ns clear of the latest. Leaf buffers of SRAM clock pins keep their cell. The configuration
+clock's 47 registers take their tree from the tree builder.
+
+Every clock net above the leaf drivers is routed on met4 and met5 with a rule of double width and double spacing.
+Where the doubled spacing does not fit, the router narrows short stretches to the default width, so three passes
+after detailed routing draw those stretches at the rule's width again and let the router mend what that breaks.
 
 The limits are 3.5 ns of insertion delay from the clock pin to every flop and SRAM clock pin, and 0.6 ns of
-skew.
-
-As built, the trunk repeaters are clkinv_16 (about 0.35 ns a stage against 0.6 ns for a clkbuf_16), the tree
-builder uses only 16-drive cells and aims at 0.3 ns of slew, and each clock gate is copied for every group of at
-most eleven registers within 100 um, so gates stay the leaf drivers and register clock pins keep within 150 ps at
-the typical corner. On placement estimates the tree meets the budget; on the extracted layout each level below the
-spine is about 0.1 ns slower than estimated, and the worst insertion is 3.78 ns with 0.59 ns of skew. The run
-records give the level-by-level figures, and the miss stands on the pending list.
+skew, with the register clock pins within 150 ps at the typical corner. The runs that led to this tree, and the
+figures of the final layout, are in the run records.
 
 Power plan
 ----------
