@@ -2,51 +2,285 @@ Kiowa-RGBIR integration notes
 =============================
 
 Kiowa-RGBIR is delivered as a hard block for the camera processor's top level. This page lists what chip
-integration receives and what it must provide. Ports, registers and the stream rules are in the interface
-specification; the floorplan and the clock and power plans are in the specification.
+integration receives and what it must provide. Ports, registers and the stream rules are in the Kiowa-RGBIR
+interface specification. The floorplan and the clock and power plans are in the Kiowa-RGBIR specification.
 
 Hand-off views
 --------------
 
-``make signoff`` builds every view from a clean checkout; ``make views`` builds them from an existing layout.
-Nothing below is committed.
+``make handoff`` gathers the hand-off set of the final layout in ``build/handoff`` (or ``HANDOFF_DIR``). It first
+runs ``make views``, which rebuilds any view in ``build/views`` that is older than the final layout or the scripts
+that write it. ``make signoff`` builds the layout and the views from a clean checkout. The set also holds a
+manifest that gives each file's size and sha256 sum with the commit and the layout it came from. The manifest and
+the scan description are committed with the run records, and nothing else of the set is.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 32 38 30
 
    * - View
-     - File under ``build/``
+     - File in the hand-off set
+     - Made by
    * - GDS, with the kit's cells and SRAMs merged
-     - ``views/kiowa_rgbir.gds``
+     - ``kiowa_rgbir.gds``
+     - ``make layout-gds``, then ``make views``
    * - abstract LEF
-     - ``views/kiowa_rgbir.lef``
-   * - Liberty at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
-     - ``views/kiowa_rgbir_slow.lib``, ``_typical.lib``, ``_fast.lib``, each written in a session of its own
+     - ``kiowa_rgbir.lef``
+     - ``make views``
    * - scan-inserted netlist
-     - ``views/kiowa_rgbir.v``
-   * - SPEF per corner
-     - ``views/kiowa_rgbir_slow.spef`` and so on
-   * - SDC per mode
-     - ``views/kiowa_rgbir_func.sdc``, ``views/kiowa_rgbir_shift.sdc``; the source constraints are in
-       ``constraints/``
-   * - grade set-up of the kit views
-     - ``scripts/grade/make_kit.py``, which writes the tightened copies under ``build/kit``
+     - ``kiowa_rgbir.v``
+     - ``make views``
+   * - the same netlist with the supply pins of every cell
+     - ``kiowa_rgbir_pg.v``
+     - ``make views``
+   * - SDC of each mode
+     - ``kiowa_rgbir_func.sdc``, ``kiowa_rgbir_shift.sdc``
+     - ``make views``
+   * - Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - ``kiowa_rgbir_slow.lib``, ``kiowa_rgbir_typical.lib``, ``kiowa_rgbir_fast.lib``
+     - ``make views``, one session for each corner
+   * - SPEF at the same corners
+     - ``kiowa_rgbir_slow.spef``, ``kiowa_rgbir_typical.spef``, ``kiowa_rgbir_fast.spef``
+     - ``make views``
+   * - grade set-up of the kit views, with the command that runs it
+     - ``grade/``, ``grade/README.txt``
+     - ``make handoff``; ``make kit`` runs the same scripts into ``build/kit``
+   * - scan description and the flop order of every chain
+     - ``scan_description.rst``, ``scan_chains.txt``
+     - ``make handoff``, from the netlist and the shift constraints
+   * - manifest
+     - ``manifest.txt``
+     - ``make handoff``
 
-The Liberty views are written from constraints without the driving cells of the ports, since a timing model would
-count the driver into every arc. The SRAMs have only a typical timing view, so every arc through them is an
-estimate at the slow and fast corners.
+The netlists leave out fillers and taps, which have no devices. The SDC files are the constraints of each mode as
+the routed block reads them, with the clocks propagated. The Liberty views are written from constraints without
+the driving cells of the ports, since a timing model would count the driver into every arc. The SRAMs have only a
+typical timing view, so every arc through them is an estimate at the slow and fast corners.
+
+``make reports`` writes the two reports of the final layout for the run records. One gives the slack with and
+without the 4% aging derate, setup at the slow corner and hold at the slow and fast corners in both modes, on the
+parasitics of the sign-off run in ``CHECK_SPEF_DIR``. The other lists every clock net above the leaf buffers with
+its rule and its length on each layer.
+
+Pins
+----
+
+Signal pins are on met2 (north and south edges) and met3 (west and east edges). The positions below are pin
+centres on the current layout, in um from the die's lower left corner, and the LEF gives the exact shapes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 36
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position
+   * - west
+     - ``s_axis_tdata[11:0]``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``
+     - met3
+     - y = 1,081 to 1,219
+   * - west
+     - ``pix_rst_n``
+     - met3
+     - y = 518.5
+   * - east
+     - ``m_axis_tdata[23:0]``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``
+     - met3
+     - y = 1,121 to 1,170
+   * - north
+     - ``csr_req``, ``csr_write``, ``csr_addr[7:0]``, ``csr_wdata[15:0]``, ``csr_rdata[15:0]``, ``csr_ack``
+     - met2
+     - x = 3,065 to 3,103
+   * - north
+     - ``cfg_clk``, ``cfg_rst_n``
+     - met2
+     - x = 3,062.9 and 3,063.8
+   * - south
+     - ``pix_clk``, at the southwest corner
+     - met2
+     - x = 30.1
+   * - south
+     - ``test_mode``, ``scan_en``
+     - met2
+     - x = 248.6 and 249.6
+   * - south
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - met2
+     - x = 978 to 2,334
+   * - west and east
+     - ``VDD``, ``VSS``, the ends of the met5 straps
+     - met5
+     - 35 straps of each net, 3.2 um wide at a 60 um pitch, ``VDD`` from y = 34.04 and ``VSS`` from y = 64.04
+
+The die is 3,423.78 x 2,138.94 um.
+
+Clocks
+------
+
+``pix_clk`` enters at the southwest corner and ``cfg_clk`` on the north edge beside the register port. The
+specification limits the insertion delay to 3.5 ns, to match the CSI-2 receiver, and the skew to 0.6 ns. The
+figures below come from the final layout. The range and skew at the slow corner are from the clock report on the
+sign-off run's extracted parasitics (``make checks-clock``), and every mean arrival is the sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 28 20 20
+
+   * - Clock
+     - Corner
+     - Insertion delay (ns)
+     - Skew (ns)
+     - Run
+   * - ``pix_clk``
+     - ss_100C_1v60
+     - 2.712 to 3.306, mean 2.889
+     - 0.593
+     - sign-off of b46ff41
+   * - ``pix_clk``
+     - tt_025C_1v80
+     - mean 1.640
+     -
+     - sign-off of b46ff41
+   * - ``pix_clk``
+     - ff_n40C_1v95
+     - mean 1.132
+     -
+     - sign-off of b46ff41
+   * - ``cfg_clk``
+     - ss_100C_1v60
+     - 1.209 to 1.218, mean 1.140
+     - 0.010
+     - sign-off of b46ff41
+   * - ``cfg_clk``
+     - tt_025C_1v80
+     - mean 0.659
+     -
+     - sign-off of b46ff41
+   * - ``cfg_clk``
+     - ff_n40C_1v95
+     - mean 0.461
+     -
+     - sign-off of b46ff41
+
+The port budgets count from the mean arrival of the clock at the block's registers. The receiver's launching
+clock should therefore be balanced against the mean ``pix_clk`` insertion delay at each corner, and the sensor
+stream then has 5.6 ns after that edge.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-flop synchronizer of their own
+clock. Each must stay low for at least 200 ns, alone or with the other, which is 16 ``pix_clk`` and 5
+``cfg_clk`` cycles. The stream input takes beats from the third rising edge of ``pix_clk`` after ``pix_rst_n``
+rises, and the register port takes requests from the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises.
+The Kiowa-RGBIR interface specification, section Resets, gives what each reset clears and how a reset meets a
+register transfer.
+
+Registers
+---------
+
+The register map is in the Kiowa-RGBIR interface specification, section Registers, and the request/acknowledge
+handshake in its section Register port. Addresses are 8 bits and data 16 bits. A read of address 0x00 returns the
+block identifier 0x4B52, which serves as a first check of the connection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Addresses
+     - Contents
+   * - 0x00 to 0x08
+     - identifier, version, frame size, control, regularization, commit, status and frame count
+   * - 0x10 to 0x18
+     - the nine thresholds between the ten matrices
+   * - 0x20 to 0xBB
+     - the ten 4x3 matrices, sixteen addresses each, of which twelve hold coefficients
+
+Scan
+----
+
+Every flop is a scan flop, in eight chains between ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 6 hold
+the ``pix_clk`` flops and chain 7 the ``cfg_clk`` flops, so no chain crosses a clock domain. The scan
+description of the hand-off set (Kiowa-RGBIR scan chains) gives the length, the first and last flop of each
+chain and the settings of each mode, and ``scan_chains.txt`` gives the full order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Signal
+     - Shift
+     - Functional use
+   * - ``test_mode``
+     - 1, for the whole test
+     - 0
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``pix_clk``, ``cfg_clk``
+     - 20 MHz (50 ns), both pulsing together
+     - 80 MHz and 25 MHz
+   * - ``pix_rst_n``, ``cfg_rst_n``
+     - 1
+     - as in Resets
+
+``test_mode`` passes both reset pins straight to the flops, around the synchronizers, so the patterns control
+every reset. ``scan_en`` selects the scan input of every flop and holds every clock gate open through its test
+enable. A bit shifted in appears on ``scan_out`` after as many shift clocks as its chain has flops. The
+constraints give a functional and a shift mode only, so a capture cycle at ``scan_en`` 0 and ``test_mode`` 1 is not
+timed as a mode of its own.
+
+Power
+-----
+
+The block has one supply, ``VDD`` (1.8 V nominal) with ``VSS``, fed at both ends of every met5 strap. Signal
+routing of the block stops at met4, while met5 carries the block's supply straps and its clock trunk, so the top
+must route over the block only on layers above met5 or around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Value
+     - Run
+   * - power on the workload, tt_025C_1v80
+     - 158.1 mW
+     - sign-off of b46ff41
+   * - of it the ten SRAMs (estimate)
+     - 102.4 mW
+     - sign-off of b46ff41
+   * - static IR drop, worst rail, counting 8 mW per SRAM (estimate)
+     - 0.61% (10.9 mV)
+     - sign-off of b46ff41
+
+The SRAM macros have no characterized power, so every figure that includes them is an estimate. The 2% IR-drop
+budget of the specification is shared between the block and the top level, since their drops add, and the top's
+grid has what the block leaves.
 
 What the top level must provide
 -------------------------------
 
-- ``pix_clk`` at the southwest corner of the block, with the block's insertion delay (3.2 to 3.8 ns at the slow
-  corner on the current layout, against a target of 3.5 ns) balanced against the CSI-2 receiver's.
-- ``cfg_clk`` and both resets beside their pins. Each reset must stay low for at least 200 ns.
-- Supplies on the met5 strap ends at the west and east edges. Signal routing of the block stops at met4; met5
-  carries the block's supply straps and its clock trunk, so the top must route over the block only on layers above
-  met5 or around it.
-- ``scan_en`` and ``test_mode`` at 0 in functional use; eight chains between ``scan_in[7:0]`` and
-  ``scan_out[7:0]``, chain 7 on ``cfg_clk``.
-- Static IR drop within the block is 0.6% of the supply at the typical corner with 8 mW per SRAM (an estimate),
-  which leaves the rest of the 2% budget to the top's grid.
+- ``pix_clk`` at the southwest corner, balanced against the CSI-2 receiver's clock as in Clocks.
+- ``cfg_clk`` and both resets at their pins, each reset low for at least 200 ns.
+- Supplies at the met5 strap ends on the west and east edges, with the top's IR drop kept within the part of the
+  2% budget that the block leaves.
+- ``scan_en`` and ``test_mode`` at 0 in functional use.
+- No routing over the block below met5.
+
+Open items
+----------
+
+The block is not signed off. The sign-off command ends with SIGNOFF OPEN on one row of the pending list, and one
+of the project's own checks misses:
+
+- mutants: 25 of 30 caught on the default draw against 26. One survivor is caught by the bench in a four-state
+  simulator and survives only because the sign-off's bench simulator folds an out-of-range write; the other four
+  change no port in any cycle.
+- clock nets above the leaves: 1 of 122 (one tap net of 21 clock gate copies) keeps 213 um of wire on met3,
+  where the rule asks for met4 or met5; the router's antenna cure leads it back there. It carries no timing
+  miss: the clock report and every slew limit pass.
+
+The clock skew of 0.593 ns and the register clock-pin slew of 149.3 ps at the typical corner leave 7 ps and
+0.7 ps to their limits.
