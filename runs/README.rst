@@ -58,7 +58,7 @@ unless a row says otherwise; figures that depend on the SRAMs rest on their typi
      - 0
      - 49.4%
      - signoff_baseline
-   * - clock reach attempts
+   * - clock reach attempts, tree builder
      - 098a844
      - routed, slack, clocks, electrical
      - +0.519 (kept attempt)
@@ -78,3 +78,33 @@ unless a row says otherwise; figures that depend on the SRAMs rest on their typi
      - 0
      - 49.4%
      - signoff_final
+   * - clock reach: designed trees, builder variants, denser placement
+     - e6d8cd0 to b46ff41
+     - routed, extracted, own clock report (about 40 layouts)
+     - not run
+     - not run
+     - not run
+     - 0 (96 at density 0.80)
+     - 0
+     - 49.4%
+     - clock_reach
+   * - mutant survivors
+     - c340341
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants
+   * - whole sign-off, designed clock tree
+     - b46ff41
+     - routed, GDS, views, whole sign-off: OPEN (mutants only); own checks: one clock net off the rule
+     - +0.610
+     - 0
+     - +0.096 at ff
+     - 0
+     - 0
+     - 49.4%
+     - signoff_closure

@@ -1,0 +1,134 @@
+Kiowa-RGBIR release notes
+=========================
+
+Release 1.0
+-----------
+
+Release 1.0 hands Kiowa-RGBIR, the RGB-IR separation and Bayer reconstruction front end, to chip integration as a
+flat hard block on sky130hd, closed at 80 MHz for the 15-year automotive mission profile under the derated and
+tightened limits of the specification. The block is **not signed off**: the sign-off command ends with SIGNOFF
+OPEN on the mutant score, a tool row of the pending list, and one clock net above the leaves is off the routing
+rule. Both are listed below with their figures and causes.
+
+The figures come from the whole sign-off of commit b46ff41 with the project's own checks on the same layout
+(the run record of the whole sign-off with the designed clock tree), unless a row names another run. Figures that
+include the SRAMs rest on their typical-only timing view and their assumed 8 mW each, and are estimates.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - RTL, one module per file, frozen at commit 17d1bcf
+     - ``rtl/``
+   * - testbench, generated cases, unit tests and proofs of the mutant survivors
+     - ``tb/``, ``tests/``
+   * - reference model
+     - ``model/``
+   * - constraints of the ``func`` and ``shift`` modes
+     - ``constraints/``
+   * - grade set-up of the kit views
+     - ``scripts/grade/``
+   * - synthesis, scan, floorplan, power grid, placement, clock tree, routing and ECO scripts
+     - ``flow/``, ``tools/``
+   * - sign-off configuration, locked limits and pending list
+     - ``signoff/``
+   * - specification, interface specification, design review, integration notes
+     - ``doc/``
+   * - run records, the clock-net and aging reports, the hand-off manifest and scan description
+     - ``runs/``
+   * - GDS, LEF, netlists, SDC, Liberty and SPEF of each corner
+     - built by ``make handoff`` into ``build/handoff`` (the integration notes list each view)
+
+Targets and measured figures
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 26 20
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - throughput, latency
+     - 1 pixel per clock, at most 5,504 clocks
+     - 1.0, 4,168 clocks
+     - bench, workload run
+   * - setup, ss_100C_1v60 with aged derates
+     - not negative
+     - +0.610 ns (func), +1.545 ns (shift)
+     - sign-off
+   * - setup without the 4% aging derate
+     - reported
+     - +1.060 ns (func), +1.948 ns (shift)
+     - aging report
+   * - hold, ff_n40C_1v95 / tt_025C_1v80 / ss_100C_1v60
+     - not negative
+     - +0.096 / +0.217 / +0.506 ns
+     - sign-off
+   * - pix_clk insertion delay and skew, extracted
+     - at most 3.5 ns and 0.6 ns
+     - 2.71 to 3.31 ns, 0.593 ns
+     - own clock report
+   * - register clock-pin slew at tt / clock-tree slew at ss
+     - 150 ps / 0.4 ns
+     - 149.3 ps / 0.365 ns
+     - sign-off / own check
+   * - clock nets above the leaves on met4 and met5 at double width and spacing
+     - all
+     - 121 of 122 (**miss**)
+     - clock-net report
+   * - signal wire on met5
+     - none
+     - none
+     - own check
+   * - static IR drop, 8 mW per SRAM
+     - at most 2% per rail
+     - 0.61% (10.9 mV), estimate
+     - sign-off
+   * - power on the workload
+     - reported
+     - 158.1 mW, of it 102.4 mW in the SRAMs (estimate)
+     - sign-off
+   * - DRC, LVS, antennas
+     - clean
+     - clean (SRAM insides are black boxes; density not checked)
+     - sign-off
+   * - scan
+     - eight chains
+     - 7 x 1,476 to 1,477 flops on pix_clk, 47 on cfg_clk, all flushed
+     - own scan check
+   * - coverage / mutants
+     - 90% / 26 of 30 and 14 of 20
+     - 100% of lines and branches / 25 of 30 (**open**, tool row) and 19 of 20
+     - sign-off
+
+Open items
+----------
+
+- Mutants, 25 of 30 against 26 (tool row). Survivor 12, an out-of-range write address, is caught by the bench in
+  the four-state simulator and survives only because the sign-off's bench simulator folds the write back into the
+  array (``make array-fold`` shows it). The other four survivors change no port in any cycle, by proof
+  (``make formal-mutants``) or by the design review's argument.
+- Clock-net rule, 1 of 122 nets. The tap net of 21 clock gate copies in the guided filter keeps 213 um on met3,
+  where the router's antenna cure leads it back in every widening pass. It carries no timing or slew miss.
+- Thin margins: the pix_clk skew leaves 7 ps and the register clock-pin slew 0.7 ps to their limits.
+- Not checked: SRAM density rules, the SRAMs' insides in DRC and LVS, and the SRAMs' timing and power beyond their
+  typical view; 974 of 31,786 compare points of the netlist against the RTL rest on random simulation.
+
+Rebuilding
+----------
+
+From a clean checkout, with the tools that the README lists:
+
+.. code-block:: sh
+
+   make ci         # the landing checks, about 8 minutes
+   make signoff    # kit views, synthesis, layout to GDS, views, the whole sign-off and the own checks
+   make reports    # the aging and clock-net reports of the final layout, into runs/
+   make handoff    # the hand-off set and its manifest, in build/handoff
