@@ -11,8 +11,14 @@ OPEN on the mutant score, a tool row of the pending list, and one clock net abov
 rule. Both are listed below with their figures and causes.
 
 The figures come from the whole sign-off of commit b46ff41 with the project's own checks on the same layout
-(the run record of the whole sign-off with the designed clock tree), unless a row names another run. Figures that
-include the SRAMs rest on their typical-only timing view and their assumed 8 mW each, and are estimates.
+(the run record of the whole sign-off with the designed clock tree), unless a row names another run. A clean clone
+of 64ee8a2, whose flow and RTL are those of b46ff41, gave the same figures with ``make signoff``, and the release
+run of the sign-off command printed::
+
+   SIGNOFF FAIL kiowa_rgbir (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+since the mutant tool row may not stay open at a release. Figures that include the SRAMs rest on their
+typical-only timing view and their assumed 8 mW each, and are estimates.
 
 Contents
 --------

@@ -108,3 +108,13 @@ unless a row says otherwise; figures that depend on the SRAMs rest on their typi
      - 0
      - 49.4%
      - signoff_closure
+   * - release 1.0 from a clean clone
+     - 64ee8a2
+     - make signoff (OPEN, mutants only; own checks: one clock net off the rule), make handoff, signoff --release: FAIL (mutants)
+     - +0.610
+     - 0
+     - +0.096 at ff
+     - 0
+     - 0
+     - 49.4%
+     - release
