@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked
 concrete cases through it (area and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, the design's own hazards) and reported only faults with a failing case. A
-second reading of the plan and the requirements later added R13 to R16, and the testbench found R17 and R18. The plan and the specification were fixed
-as below, and each finding has the test or run named in the last column.
+second reading of the plan and the requirements later added R13 to R16, the testbench found R17 and R18, and the
+sign-off's mutant check left the survivors of R19 to R23. The plan and the specification were fixed as below, and
+each finding has the test or run named in the last column.
 
 Bench runs are named by their plusargs (``test=NAME``). Model checks are ``python3 model/kiowa_model.py
 --selftest`` and ``python3 model/float_compare.py``.
