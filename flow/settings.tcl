@@ -324,6 +324,7 @@ set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 set route_bottom_layer met1
 set route_top_layer met5
 set route_repair_rounds 3
+set route_diode_tries 4
 
 # Extraction rules of the kit by corner, the same that sign-off uses
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
@@ -339,6 +340,15 @@ proc route_layers {nets layers} {
 }
 proc route_first {nets} {
   return {}
+}
+proc antenna_cure_off {} {
+  error "no option of detailed_route that leaves antenna violations: set LAYOUT_HOOKS"
+}
+proc trial_begin {} {
+  error "no trial that can be taken back: set LAYOUT_HOOKS"
+}
+proc trial_end {keep} {
+  error "no trial that can be taken back: set LAYOUT_HOOKS"
 }
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
@@ -506,4 +516,100 @@ proc route_and_mend {stage} {
     error "[llength $bridged] signal nets left on met5, such as [[lindex $bridged 0] getName]"
   }
   puts "route end: [check_antennas -report_file $::result_dir/$stage.antenna.rpt] antenna violations"
+}
+
+# Gate pins that break an antenna rule, as {net instance pin} lists, from a report of check_antennas
+proc antenna_violations {report} {
+  set found {}
+  set net ""
+  set pin {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      set net $name
+      set pin {}
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin_name]} {
+      set pin [list $inst_name $pin_name]
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      if {$net eq "" || $pin eq {}} {
+        close $file
+        error "antenna report $report: a violation outside a net and pin"
+      }
+      if {[lsearch -exact $found [list $net {*}$pin]] < 0} {
+        lappend found [list $net {*}$pin]
+      }
+    }
+  }
+  close $file
+  return $found
+}
+
+# A diode for each listed gate pin, placed in the next row over the pin so that the router joins it to
+# that pin's own wire. Only the diodes move in legalization.
+proc place_pin_diodes {pins} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::antenna_cell]
+  set row_step [expr {round($::row_height * [$block getDbUnitsPerMicron])}]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  foreach entry $pins {
+    lassign $entry net_name inst_name pin_name
+    set net [$block findNet $net_name]
+    set inst [$block findInst $inst_name]
+    if {$net eq "NULL" || $inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
+      error "no net $net_name or pin $inst_name/$pin_name for an antenna diode"
+    }
+    set box [$iterm getBBox]
+    set index 0
+    while {[$block findInst pin_diode_$index] ne "NULL"} {
+      incr index
+    }
+    set diode [odb::dbInst_create $block $master pin_diode_$index]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[lindex [$inst getLocation] 1] + $row_step}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    puts "antenna diode pin_diode_$index by $inst_name/$pin_name on $net_name"
+  }
+  global_connect
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Routes the nets that have no wire without the router's antenna cure. A route that leaves antenna
+# violations is taken back, diodes go in by the pins that it names, and the route is made again, at most
+# route_diode_tries times; the violations of the last try stop the stage.
+proc route_with_pin_diodes {stage} {
+  set options [list -output_drc $::result_dir/$stage.drc.rpt \
+    -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer -verbose 1 \
+    {*}[route_first [concat {*}[dict values [trunk_nets]]]] {*}[antenna_cure_off]]
+  set pins {}
+  for {set try 1} {$try <= $::route_diode_tries} {incr try} {
+    trial_begin
+    detailed_route {*}$options
+    set violations [check_antennas -report_file $::result_dir/$stage.antenna.rpt]
+    puts "route try $try: $violations antenna violations with [llength $pins] pin diodes"
+    if {$violations == 0} {
+      trial_end 1
+      return
+    }
+    set found [antenna_violations $::result_dir/$stage.antenna.rpt]
+    if {[llength $found] == 0} {
+      error "$stage: $violations antenna violations counted, but no pin in the report"
+    }
+    trial_end 0
+    set new [lmap entry $found {expr {[lsearch -exact $pins $entry] < 0 ? $entry : [continue]}}]
+    if {[llength $new] == 0} {
+      error "$stage: the pin diodes did not cure [join [lmap entry $found {join [lrange $entry 1 2] /}] {, }]"
+    }
+    place_pin_diodes $new
+    lappend pins {*}$new
+  }
+  error "$stage: antenna violations left after $::route_diode_tries tries"
 }

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Draws the met4 and met5 segments of the listed clock nets at their rule's width where the router tapered them,
-and lists those nets with a segment below met4 longer than pin access needs."""
+and lists those nets with a segment below met4 longer than pin access needs. With '-' as the target, only lists
+them."""
 
+import os
 import re
 import sys
 
@@ -18,7 +20,7 @@ def main():
     net = None
     widened = 0
     long_nets = set()
-    with open(source) as lines, open(target, "w") as out:
+    with open(source) as lines, open(os.devnull if target == "-" else target, "w") as out:
         for line in lines:
             if line.startswith("NETS "):
                 in_nets = True
@@ -41,7 +43,7 @@ def main():
             out.write(line)
     with open(long_file, "w") as out:
         out.write("".join(f"{name}\n" for name in sorted(long_nets)))
-    print(f"widened {widened} tapered met4 and met5 segments of {len(names)} clock nets; "
+    print(f"{'tapered' if target == '-' else 'widened'} {widened} met4 and met5 segments of {len(names)} clock nets; "
           f"{len(long_nets)} of them with wire below met4 longer than {stub_um} um")
 
 
