@@ -88,9 +88,11 @@ $(LAYOUT_DIR)/10_detail_route.odb: $(LAYOUT_DIR)/9_global_route.odb $(LAYOUT_HOO
 $(LAYOUT_DIR)/11_finish.odb: $(LAYOUT_DIR)/11_widened.def
 $(LAYOUT_DIR)/12_eco.odb: $(LAYOUT_DIR)/11_finish.odb $(LAYOUT_HOOKS)
 
-# Three passes over the clock nets above the leaves, each drawing at full width what the router narrowed
+# Three passes over the clock nets above the leaves, each drawing at full width what the router narrowed,
+# then the nets still below met4 routed again with diodes in place of the router's antenna cure
 WIDEN_PASSES = 1 2 3
 $(LAYOUT_DIR)/11_widened.def: $(LAYOUT_DIR)/10_detail_route.odb flow/11_widen.tcl flow/widen_trunk.py \
+		flow/11_clock_layers.tcl \
 		$(LAYOUT_INPUTS) $(LAYOUT_HOOKS)
 	cp $(LAYOUT_DIR)/10_detail_route.def $(LAYOUT_DIR)/11_widen_0.def
 	for pass in $(WIDEN_PASSES); do \
@@ -98,7 +100,10 @@ $(LAYOUT_DIR)/11_widened.def: $(LAYOUT_DIR)/10_detail_route.odb flow/11_widen.tc
 	    || { tail -20 $(LAYOUT_DIR)/logs/11_widen_$$pass.log; exit 1; }; \
 	  grep '^widened' $(LAYOUT_DIR)/logs/11_widen_$$pass.log; \
 	done
-	cp $(LAYOUT_DIR)/11_widen_$(lastword $(WIDEN_PASSES)).def $@
+	WIDEN_LAST_PASS=$(lastword $(WIDEN_PASSES)) $(LAYOUT_RUN) flow/11_clock_layers.tcl \
+	  > $(LAYOUT_DIR)/logs/11_clock_layers.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/11_clock_layers.log; exit 1; }
+	grep -E '^(tapered|routed again|route try|antenna diode|route end)' $(LAYOUT_DIR)/logs/11_clock_layers.log
+	cp $(LAYOUT_DIR)/11_clock_layers.def $@
 
 # The last stage's DEF is the final layout; with LAYOUT_FINAL_STAGE=12_eco, the ECO's
 $(FINAL_DEF): $(LAYOUT_DIR)/$(LAYOUT_FINAL_STAGE).odb
