@@ -118,3 +118,13 @@ unless a row says otherwise; figures that depend on the SRAMs rest on their typi
      - 0
      - 49.4%
      - release
+   * - whole sign-off, upper clock nets routed again
+     - 94a6e94
+     - routed, GDS, views, whole sign-off: PASS (mutants 26 of 30 in this run); own checks: all pass
+     - +0.610
+     - 0
+     - +0.097 at ff
+     - 0
+     - 0
+     - 49.4%
+     - signoff_clock_layers

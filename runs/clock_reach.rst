@@ -170,6 +170,17 @@ its clkbuf_16 because a weaker one broke the 150 ps at the pin (180 ps), and the
 further for the same reason (sdlclkp_1 and clkbuf_2 leaves reached 165 to 195 ps). Neighbouring settings of the
 trim moved the skew between 0.56 and 0.62 ns.
 
-One clock net above the leaves stays off the rule: the tap net of 21 gate copies of the guided filter within
-70 x 45 um. The router's own antenna cure leads it back onto met3 (ANT-9404) in every pass, even when it is routed
-again from new global routes, and diodes placed on the global routes beforehand did not keep it up.
+Up to commit b46ff41 one clock net above the leaves stayed off the rule: the tap net of 21 gate copies of the
+guided filter within 70 x 45 um. The router's own antenna cure led it back onto met3 in every widening pass, even
+when it was routed again from new global routes, and diodes placed on the global routes beforehand did not keep it
+up.
+
+Later, routed again without that cure, the net stayed on met4 and met5 but broke the via4 cut ratio at one gate's
+clock pin (6.04 against 6.00), whose met4 island carries three via4 cuts and a single sdlclkp_2 gate. Routing
+again after each diode, within the same session, moved other trunk nets and gave new violations in each round.
+What held is the stage ``flow/11_clock_layers.tcl`` (commit 0d58418): it takes the last pass's wires as they
+are, routes only the nets still below met4 without the cure, takes that route back when it shows antenna
+violations, places a diode by each gate pin named (six: three on clock nets, three on signal nets that the route
+moved), and routes once more. On that layout all 122 nets are on the rule and the skew is unchanged (0.593 ns,
+2.713 to 3.306 ns on the same extraction); the whole sign-off of that layout is the run record of the clock-layer
+stage.

@@ -3,16 +3,16 @@ kiowa_rgbir,bench_latency_clocks,4168
 kiowa_rgbir,bench_pixels_per_clock,1
 kiowa_rgbir,bench_stream_end_ns,1.42619e+06
 kiowa_rgbir,bench_stream_start_ns,33238
-kiowa_rgbir,cell_area_um2,599299
+kiowa_rgbir,cell_area_um2,599314
 kiowa_rgbir,core_area_um2,7.10439e+06
 kiowa_rgbir,die_area_um2,7.32326e+06
 kiowa_rgbir,excepted_endpoints,15302
 kiowa_rgbir,exceptions,10
-kiowa_rgbir,hold_slack_ns,0.096325
+kiowa_rgbir,hold_slack_ns,0.097246
 kiowa_rgbir,max_delays_ns,12.5
 kiowa_rgbir,period_ns,12.5
-kiowa_rgbir,power_mw,158.109
-kiowa_rgbir,setup_slack_ns,0.60983
+kiowa_rgbir,power_mw,158.105
+kiowa_rgbir,setup_slack_ns,0.609871
 kiowa_rgbir,synth_cells,37873
 kiowa_rgbir,timed_endpoints,51398
-kiowa_rgbir,wire_length_um,2.7754e+06
+kiowa_rgbir,wire_length_um,2.77538e+06
