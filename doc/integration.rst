@@ -134,34 +134,34 @@ sign-off run's extracted parasitics (``make checks-clock``), and every mean arri
      - Run
    * - ``pix_clk``
      - ss_100C_1v60
-     - 2.712 to 3.306, mean 2.889
+     - 2.713 to 3.306, mean 2.887
      - 0.593
-     - sign-off of b46ff41
+     - sign-off of 94a6e94
    * - ``pix_clk``
      - tt_025C_1v80
-     - mean 1.640
+     - mean 1.639
      -
-     - sign-off of b46ff41
+     - sign-off of 94a6e94
    * - ``pix_clk``
      - ff_n40C_1v95
      - mean 1.132
      -
-     - sign-off of b46ff41
+     - sign-off of 94a6e94
    * - ``cfg_clk``
      - ss_100C_1v60
      - 1.209 to 1.218, mean 1.140
      - 0.010
-     - sign-off of b46ff41
+     - sign-off of 94a6e94
    * - ``cfg_clk``
      - tt_025C_1v80
      - mean 0.659
      -
-     - sign-off of b46ff41
+     - sign-off of 94a6e94
    * - ``cfg_clk``
      - ff_n40C_1v95
      - mean 0.461
      -
-     - sign-off of b46ff41
+     - sign-off of 94a6e94
 
 The port budgets count from the mean arrival of the clock at the block's registers. The receiver's launching
 clock should therefore be balanced against the mean ``pix_clk`` insertion delay at each corner, and the sensor
@@ -247,13 +247,13 @@ must route over the block only on layers above met5 or around it.
      - Run
    * - power on the workload, tt_025C_1v80
      - 158.1 mW
-     - sign-off of b46ff41
+     - sign-off of 94a6e94
    * - of it the ten SRAMs (estimate)
      - 102.4 mW
-     - sign-off of b46ff41
+     - sign-off of 94a6e94
    * - static IR drop, worst rail, counting 8 mW per SRAM (estimate)
      - 0.61% (10.9 mV)
-     - sign-off of b46ff41
+     - sign-off of 94a6e94
 
 The SRAM macros have no characterized power, so every figure that includes them is an estimate. The 2% IR-drop
 budget of the specification is shared between the block and the top level, since their drops add, and the top's

@@ -1112,6 +1112,9 @@ clock's 47 registers take their tree from the tree builder.
 Every clock net above the leaf drivers is routed on met4 and met5 with a rule of double width and double spacing.
 Where the doubled spacing does not fit, the router narrows short stretches to the default width, so three passes
 after detailed routing draw those stretches at the rule's width again and let the router mend what that breaks.
+A net that still runs below met4 beyond pin access after the passes is routed again from new global routes
+without the router's own antenna cure, which would lead it back onto met3; antenna violations are mended by a
+diode placed by each gate pin that breaks a ratio, before a second route.
 
 The limits are 3.5 ns of insertion delay from the clock pin to every flop and SRAM clock pin, and 0.6 ns of
 skew, with the register clock pins within 150 ps at the typical corner. The runs that led to this tree, and the
