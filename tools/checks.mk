@@ -29,9 +29,10 @@ checks-clock:
 	  status=$$?; grep -E '^(parasitics|pix_clk|cfg_clk|FAIL)|clock report' build/checks/clock_report.log; exit $$status
 
 # Reports of the final layout for runs/, each headed by its generator, the commit and what it read. A report is
-# written whether its check passes or not; only a report that did not come out fails the target.
+# written whether its check passes or not; only a report that did not come out fails the target. Changes under
+# runs/ are these reports themselves and do not count as uncommitted changes of the commit named.
 HEAD_COMMIT = $(shell git rev-parse --short HEAD)
-RUN_COMMIT = $(HEAD_COMMIT)$(shell git diff --quiet HEAD || echo ', with uncommitted changes')
+RUN_COMMIT = $(HEAD_COMMIT)$(shell git diff --quiet HEAD -- . ':(exclude)runs' || echo ', with uncommitted changes')
 AGING_OUT ?= build/checks/aging_slack
 AGING_REPORT ?= runs/aging_slack.txt
 CLOCK_NETS_OUT ?= build/checks/clock_nets_report
