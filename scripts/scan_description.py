@@ -28,7 +28,8 @@ def commit():
                               check=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError):
         return "unknown (no git checkout)"
-    if subprocess.run(["git", "diff", "--quiet", "HEAD"]).returncode != 0:
+    # The run records under runs/ are outputs, among them this page, and do not count as changes
+    if subprocess.run(["git", "diff", "--quiet", "HEAD", "--", ".", ":(exclude)runs"]).returncode != 0:
         head += ", with uncommitted changes"
     return head
 
