@@ -272,15 +272,14 @@ What the top level must provide
 Open items
 ----------
 
-The block is not signed off. The sign-off command ends with SIGNOFF OPEN on one row of the pending list, and one
-of the project's own checks misses:
+The whole sign-off of the layout of this release passed, and so did every one of the project's own checks, but
+the release run of the sign-off command failed on the mutant score, so the block is not signed off:
 
-- mutants: 25 of 30 caught on the default draw against 26. One survivor is caught by the bench in a four-state
-  simulator and survives only because the sign-off's bench simulator folds an out-of-range write; the other four
-  change no port in any cycle.
-- clock nets above the leaves: 1 of 122 (one tap net of 21 clock gate copies) keeps 213 um of wire on met3,
-  where the rule asks for met4 or met5; the router's antenna cure leads it back there. It carries no timing
-  miss: the clock report and every slew limit pass.
+- mutants: the sign-off's proof that survivor 22 changes no output decides it only in some runs. With it the
+  draw counts 26 of 30 caught and the check passes (whole sign-off of 94a6e94); without it, 25 of 30 against 26
+  (the release run). One more survivor is caught by the bench in a four-state simulator and survives only
+  because the sign-off's bench simulator folds an out-of-range write; the other three change no port in any
+  cycle.
 
 The clock skew of 0.593 ns and the register clock-pin slew of 149.3 ps at the typical corner leave 7 ps and
 0.7 ps to their limits.

@@ -1,6 +1,54 @@
 Kiowa-RGBIR release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 replaces the layout of release 1.0. The RTL (frozen at 17d1bcf), the netlist, the constraints and
+every stage of the flow up to the three widening passes over the upper clock nets are unchanged. One stage follows
+those passes: it routes again, from new global routes and without the router's own antenna cure, the upper clock
+nets that still run below met4 beyond pin access, and mends the antenna violations of that route with a diode
+by each gate pin named, placed before a second route. In this layout that was the one tap net of 21 clock gate
+copies that release 1.0 listed as open; six diodes went in (three on clock nets, three on signal nets that the
+route moved), and 15 nets changed.
+
+The whole sign-off of this layout (commit 94a6e94) ended SIGNOFF PASS, and every one of the project's own checks
+passed, the clock-net rule now among them (122 of 122 nets). The release run of a clean clone rebuilt the same
+layout and gave the same figures, but its mutant check counted 25 of 30, where the whole run had counted 26,
+because the sign-off's proof of survivor 22 was cut off at its CPU limit; it ended::
+
+   SIGNOFF FAIL kiowa_rgbir (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+
+The block is therefore **not signed off** at release. The figures of release 1.0 below stand for 1.1 with these
+changes (whole sign-off of 94a6e94, ``runs/signoff_clock_layers.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - clock nets above the leaves on the rule
+     - 121 of 122
+     - 122 of 122
+   * - hold at ff_n40C_1v95 / tt_025C_1v80 (ns)
+     - +0.096 / +0.217
+     - +0.097 / +0.218
+   * - pix_clk insertion at ss, own report (ns)
+     - 2.712 to 3.306
+     - 2.713 to 3.306
+   * - mutants, default draw
+     - 25 of 30
+     - 26 of 30 in the whole run, 25 of 30 in the release run
+   * - cell area
+     - 599,299 um²
+     - 599,314 um²
+
+Setup (+0.610 ns func, +1.545 ns shift), skew (0.593 ns), slews, power, IR drop, DRC, LVS and the scan chains
+are unchanged. Open: the mutant tool row; thin margins as in 1.0. The hand-off set is rebuilt by ``make handoff``
+and its manifest is in the run records.
+
 Release 1.0
 -----------
 

@@ -128,3 +128,13 @@ unless a row says otherwise; figures that depend on the SRAMs rest on their typi
      - 0
      - 49.4%
      - signoff_clock_layers
+   * - release 1.1 from a clean clone
+     - 3121424
+     - layout, signoff --release: FAIL (mutants 25 of 30 in this run); own checks: all pass
+     - +0.610
+     - 0
+     - +0.097 at ff
+     - 0
+     - 0
+     - 49.4%
+     - release_1_1
