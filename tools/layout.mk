@@ -13,6 +13,7 @@ LAYOUT_THREADS ?= 4
 export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_KIT
 LAYOUT_RUN = taskset -c $(LAYOUT_CPUS) $(LAYPNR) -exit
 LAYOUT_INPUTS := flow/settings.tcl $(LAYOUT_SDC) $(wildcard constraints/*.tcl)
+LAYOUT_INPUT_STAMPS := $(call stamp,$(LAYOUT_INPUTS))
 
 .PHONY: layout layout-place layout-check layout-clock layout-picture layout-clean
 
@@ -33,7 +34,7 @@ layout-clock: $(LAYOUT_DIR)/7_trial_cts.odb
 # The picture draws with the GUI of the open tool, from DEF
 layout-picture: $(LAYOUT_DIR)/7_trial_cts.png
 
-$(LAYOUT_DIR)/7_trial_cts.png: $(LAYOUT_DIR)/7_trial_cts.odb flow/picture.tcl
+$(LAYOUT_DIR)/7_trial_cts.png: $(LAYOUT_DIR)/7_trial_cts.odb $(call stamp,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen taskset -c $(LAYOUT_CPUS) $(OPENROAD) -threads $(LAYOUT_THREADS) -exit \
 		flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1
 
@@ -45,9 +46,9 @@ $(LAYOUT_DIR)/5_scan_stitch.odb: $(LAYOUT_DIR)/4_place.odb
 $(LAYOUT_DIR)/6_detail_place.odb: $(LAYOUT_DIR)/5_scan_stitch.odb
 $(LAYOUT_DIR)/7_trial_cts.odb: $(LAYOUT_DIR)/6_detail_place.odb
 
-$(LAYOUT_DIR)/%.odb: flow/%.tcl $(LAYOUT_INPUTS)
+$(LAYOUT_DIR)/%.odb: $(STAMP_DIR)/flow/%.tcl.sha256 $(LAYOUT_INPUT_STAMPS)
 	@mkdir -p $(LAYOUT_DIR)/logs
-	$(LAYOUT_RUN) $< > $(LAYOUT_DIR)/logs/$*.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/$*.log; exit 1)
+	$(LAYOUT_RUN) flow/$*.tcl > $(LAYOUT_DIR)/logs/$*.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/$*.log; exit 1)
 	@grep -E 'worst slack|tns|scan flops|chain [0-9]|clock gates|^(die|synthesized|strips)' \
 		$(LAYOUT_DIR)/logs/$*.log || true
 
@@ -82,18 +83,18 @@ layout-final: $(FINAL_DEF)
 layout-gds: $(FINAL_GDS)
 layout-eco: $(LAYOUT_DIR)/12_eco.odb
 
-$(LAYOUT_DIR)/8_cts.odb: $(LAYOUT_DIR)/7_trial_cts.odb $(LAYOUT_HOOKS)
-$(LAYOUT_DIR)/9_global_route.odb: $(LAYOUT_DIR)/8_cts.odb $(LAYOUT_HOOKS)
-$(LAYOUT_DIR)/10_detail_route.odb: $(LAYOUT_DIR)/9_global_route.odb $(LAYOUT_HOOKS)
+$(LAYOUT_DIR)/8_cts.odb: $(LAYOUT_DIR)/7_trial_cts.odb $(call stamp,$(LAYOUT_HOOKS))
+$(LAYOUT_DIR)/9_global_route.odb: $(LAYOUT_DIR)/8_cts.odb $(call stamp,$(LAYOUT_HOOKS))
+$(LAYOUT_DIR)/10_detail_route.odb: $(LAYOUT_DIR)/9_global_route.odb $(call stamp,$(LAYOUT_HOOKS))
 $(LAYOUT_DIR)/11_finish.odb: $(LAYOUT_DIR)/11_widened.def
-$(LAYOUT_DIR)/12_eco.odb: $(LAYOUT_DIR)/11_finish.odb $(LAYOUT_HOOKS)
+$(LAYOUT_DIR)/12_eco.odb: $(LAYOUT_DIR)/11_finish.odb $(call stamp,$(LAYOUT_HOOKS))
 
 # Three passes over the clock nets above the leaves, each drawing at full width what the router narrowed,
 # then the nets still below met4 routed again with diodes in place of the router's antenna cure
 WIDEN_PASSES = 1 2 3
-$(LAYOUT_DIR)/11_widened.def: $(LAYOUT_DIR)/10_detail_route.odb flow/11_widen.tcl flow/widen_trunk.py \
-		flow/11_clock_layers.tcl \
-		$(LAYOUT_INPUTS) $(LAYOUT_HOOKS)
+$(LAYOUT_DIR)/11_widened.def: $(LAYOUT_DIR)/10_detail_route.odb \
+		$(call stamp,flow/11_widen.tcl flow/widen_trunk.py flow/11_clock_layers.tcl $(LAYOUT_HOOKS)) \
+		$(LAYOUT_INPUT_STAMPS)
 	cp $(LAYOUT_DIR)/10_detail_route.def $(LAYOUT_DIR)/11_widen_0.def
 	for pass in $(WIDEN_PASSES); do \
 	  WIDEN_PASS=$$pass $(LAYOUT_RUN) flow/11_widen.tcl > $(LAYOUT_DIR)/logs/11_widen_$$pass.log 2>&1 \
@@ -109,7 +110,7 @@ $(LAYOUT_DIR)/11_widened.def: $(LAYOUT_DIR)/10_detail_route.odb flow/11_widen.tc
 $(FINAL_DEF): $(LAYOUT_DIR)/$(LAYOUT_FINAL_STAGE).odb
 	cp $(LAYOUT_DIR)/$(LAYOUT_FINAL_STAGE).def $@
 
-$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+$(FINAL_GDS): $(FINAL_DEF) $(call stamp,flow/gds.py)
 	taskset -c $(LAYOUT_CPUS) $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ -rd tech_file=$(LAYOUT_TECH) \
 		-rd lef_files="$(LAYOUT_LEFS)" -rd cell_gds="$(LAYOUT_CELL_GDS)" > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
 		|| (tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1)
@@ -124,7 +125,7 @@ VIEW_FILES = $(VIEWS_DIR)/$(LAYOUT_TOP).gds $(VIEWS_DIR)/$(LAYOUT_TOP).lef $(VIE
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/constraints/func.sdc: $(LAYOUT_SDC) $(wildcard constraints/*.tcl)
+$(VIEWS_DIR)/constraints/func.sdc: $(call stamp,$(LAYOUT_SDC) $(wildcard constraints/*.sdc constraints/*.tcl))
 	@mkdir -p $(VIEWS_DIR)/constraints $(VIEWS_DIR)/logs
 	for file in constraints/*.sdc constraints/*.tcl; do \
 		sed '/set_driving_cell/d' $$file > $(VIEWS_DIR)/constraints/$$(basename $$file); \
@@ -135,17 +136,18 @@ $(VIEWS_DIR)/$(LAYOUT_TOP).gds: $(FINAL_GDS)
 	cp $< $@
 
 $(VIEWS_DIR)/$(LAYOUT_TOP).lef $(VIEWS_DIR)/$(LAYOUT_TOP).v $(VIEWS_DIR)/$(LAYOUT_TOP)_pg.v &: \
-		$(LAYOUT_DIR)/$(LAYOUT_FINAL_STAGE).odb flow/views_block.tcl
+		$(LAYOUT_DIR)/$(LAYOUT_FINAL_STAGE).odb $(call stamp,flow/views_block.tcl)
 	@mkdir -p $(VIEWS_DIR)/logs
 	LAYOUT_FINAL_STAGE=$(LAYOUT_FINAL_STAGE) $(LAYOUT_RUN) flow/views_block.tcl > $(VIEWS_DIR)/logs/block.log 2>&1 \
 		|| (tail -20 $(VIEWS_DIR)/logs/block.log; exit 1)
 
-$(VIEWS_DIR)/$(LAYOUT_TOP)_%.sdc: $(LAYOUT_DIR)/$(LAYOUT_FINAL_STAGE).odb flow/views_mode.tcl $(LAYOUT_INPUTS)
+$(VIEWS_DIR)/$(LAYOUT_TOP)_%.sdc: $(LAYOUT_DIR)/$(LAYOUT_FINAL_STAGE).odb $(call stamp,flow/views_mode.tcl) \
+		$(LAYOUT_INPUT_STAMPS)
 	@mkdir -p $(VIEWS_DIR)/logs
 	LAYOUT_FINAL_STAGE=$(LAYOUT_FINAL_STAGE) VIEW_MODE=$* $(LAYOUT_RUN) flow/views_mode.tcl \
 		> $(VIEWS_DIR)/logs/$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/$*.log; exit 1)
 
 $(VIEWS_DIR)/$(LAYOUT_TOP)_%.lib $(VIEWS_DIR)/$(LAYOUT_TOP)_%.spef &: $(LAYOUT_DIR)/$(LAYOUT_FINAL_STAGE).odb \
-		flow/views_corner.tcl $(VIEWS_DIR)/constraints/func.sdc
+		$(call stamp,flow/views_corner.tcl) $(VIEWS_DIR)/constraints/func.sdc
 	LAYOUT_FINAL_STAGE=$(LAYOUT_FINAL_STAGE) VIEW_CORNER=$* $(LAYOUT_RUN) flow/views_corner.tcl \
 		> $(VIEWS_DIR)/logs/$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/$*.log; exit 1)

@@ -6,6 +6,18 @@ LAYPNR ?= laypnr
 POPPY ?= poppy
 PYTHON ?= python3
 
+# Content stamps. A stage depends on the stamps of its sources, and a stamp is written again only when its
+# source's content changes, so that a fresh checkout or a touched file redoes no stage whose sources are the
+# same. The stamp rule runs on every call and leaves the stamp's date alone when nothing changed.
+STAMP_DIR ?= build/stamps
+stamp = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+$(STAMP_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new && if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+.PRECIOUS: $(STAMP_DIR)/%.sha256
+.PHONY: FORCE
+FORCE:
+
 TOP := kiowa_rgbir
 SYNTH_THREADS ?= 8
 NUM_MATRICES ?= 10
@@ -25,7 +37,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 CONSTRAINT_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 KIT_LIBS = $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
            $(KIT_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-SYNTH_INPUTS = $(KIT_DIR)/kit.json tools/synth.tcl $(RTL_FILES) $(CONSTRAINT_FILES) design.json
+SYNTH_INPUTS = $(KIT_DIR)/kit.json $(call stamp,tools/synth.tcl $(RTL_FILES) $(CONSTRAINT_FILES) design.json)
 
 .PHONY: kit synth synth-sweep eqcheck
 
