@@ -52,3 +52,22 @@ The project's own checks
    clock report: PASS
 
 All pass, with the figures of the run of 94a6e94 (8 minutes 50 seconds).
+
+make signoff at 8ffadbe
+-----------------------
+
+A second fresh clone, of commit 8ffadbe (the release's flow, with stages that depend on content stamps of their
+sources), ran ``make signoff`` as a new user would: 43 minutes 14 seconds, exit status 0.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 946 s
+   SIGNOFF OPEN kiowa_rgbir (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt,
+   levels, faults
+   CHECK clock_nets PASS nets=122 off_rule=0
+   CHECK aging_slack PASS wns=0.610 tns=0.000 unaged_wns=1.060 unaged_tns=0.000 hold=0.097
+   pix_clk: 10346 sinks, insertion 2.713 to 3.306 ns, skew 0.593 ns (limits 3.50 and 0.60)
+   clock report: PASS
+
+Every other own check passed as in the run of 94a6e94. Every figure of the report equals that run's but the
+mutant score (25 of 30, the proof of survivor 22 cut off again) and the bench's simulation time.
