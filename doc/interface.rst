@@ -12,6 +12,11 @@ Ports
 The parameter ``NUM_MATRICES`` sets the number of stored matrices, from 4 to 12. It is 10 in this design, and the
 register map below is written for any value in that range.
 
+This page describes revision 2 of the block, made by ECO 1 on the layout of release 1.1 and released as 1.2.
+Revision 2 adds the DROPPED_COUNT register and reads 2 in VERSION ``[15:8]``. Revision 1 (releases 1.0 and 1.1)
+has no DROPPED_COUNT, so address 0x09 reads 0 there, and VERSION reads 0x010A. Nothing else differs between the
+two revisions.
+
 .. list-table:: Ports
    :header-rows: 1
    :widths: 20 10 8 14 48
@@ -262,6 +267,11 @@ generates itself, T, 2T and 3T after the first pixel of input line H-1, so they 
 is set on pixel (0, 0) and TLAST on pixel W-1 of every row. From an input pixel to the same output pixel there are
 at most four line times (5,504 clocks at a 1,376-clock line), and the stream carries one pixel per clock in and out.
 
+A TUSER beat ends the row that the block is taking in or generating at that moment (a line, or one of the three
+mirrored rows), and the output row built from that row then ends after fewer than W beats, without TLAST. The
+TUSER's own frame starts as usual. An output row whose input line was cut by a line error still completes as a whole
+burst, but its samples are not specified where a pixel's filter window reaches past the cut.
+
 ``m_axis_tdata[11:0]`` is the Bayer sample of the site's colour and ``m_axis_tdata[23:12]`` the IR sample of the
 same pixel. The colour of output pixel (r, x) is found from py = (r mod 2) XOR BAYER_PHASE[1] and px = (x mod 2)
 XOR BAYER_PHASE[0]: R at (py, px) = (0, 0), G at (0, 1) and (1, 0), B at (1, 1).
@@ -315,7 +325,7 @@ An example read of VERSION, counted in ``cfg_clk`` rising edges:
    * - 1 and 2
      - the acknowledge crosses back through two ``cfg_clk`` edges
    * - 3 or 4
-     - ``csr_ack`` rises with ``csr_rdata`` = 0x010A
+     - ``csr_ack`` rises with ``csr_rdata`` = 0x020A
    * - n
      - ``csr_req`` is seen low; ``csr_ack`` falls and ``csr_rdata`` returns to 0
    * - n + 1 or later
@@ -373,8 +383,8 @@ usual.
    * - 0x01
      - VERSION
      - RO
-     - 0x0100 + ``NUM_MATRICES``
-     - ``[15:8]`` version 1, ``[7:0]`` ``NUM_MATRICES`` (0x010A)
+     - 0x0200 + ``NUM_MATRICES``
+     - ``[15:8]`` revision 2, ``[7:0]`` ``NUM_MATRICES`` (0x020A)
    * - 0x02
      - WIDTH
      - RW
@@ -410,6 +420,11 @@ usual.
      - RO
      - 0
      - valid frames started, modulo 65,536
+   * - 0x09
+     - DROPPED_COUNT
+     - RO, WC
+     - 0
+     - ``[7:0]`` frames lost since reset, saturating at 255; other bits read 0; a write of any value clears it
    * - 0x10 + j
      - THRESHOLD j
      - RW
@@ -458,6 +473,47 @@ usual.
 Writing 1 to a flag bit clears it, and writing 0 leaves it. Bits 7 to 15 ignore writes.
 
 FRAME_COUNT counts the TUSERs that start a valid frame. One that starts a frame ignored for CONFIG is not counted.
+
+Dropped frames
+~~~~~~~~~~~~~~
+
+DROPPED_COUNT counts the frames that the block loses, so that software can tell a degraded sensor link from a
+single glitch. A frame is lost once, at the first of these events:
+
+.. list-table:: Lost frames
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Flag
+     - Frame lost
+   * - LINE_SHORT, LINE_LONG, GAP
+     - the frame that the line error abandons
+   * - FRAME_SHORT
+     - the frame that the TUSER cuts short
+   * - BLANKING
+     - the frame whose mirrored end rows the TUSER abandons
+   * - CONFIG
+     - the frame that is ignored at its TUSER
+
+FRAME_LONG loses no frame, since only the extra pixels are ignored. A frame that is already lost raises no further
+flag, so it is not counted again.
+
+Some conditions of the malformed-input table overlap, and the block then raises one flag for each frame. At a
+TUSER the open frame takes FRAME_SHORT if its line H-1 has not ended, and BLANKING only after that line has ended;
+a line cut by the TUSER raises no line error. The new frame takes CONFIG if W or H is outside its range, and is
+then ignored, so a TLAST on that TUSER beat raises no LINE_SHORT. Each frame therefore counts once. TUSER beats on
+consecutive clocks while W or H is out of range are each a frame ignored for CONFIG, and each counts.
+
+The count rises at the ``pix_clk`` edge at which the flag of the loss is set in STATUS, the second rising edge
+after the one that registers the offending beat (or, for GAP, the missing beat) at the input. A read or a clear
+whose access cycle ends at that edge is one that meets the loss. One TUSER can lose two
+frames: the open frame that it cuts short (FRAME_SHORT or BLANKING) and its own, when it is ignored for CONFIG or
+carries TLAST as well, which is a LINE_SHORT on the new frame's first line. The count then rises by two in one
+cycle. At 254 it goes to 255, and at 255 it stays.
+
+For example, with DROPPED_COUNT at 3 and WIDTH written to 8 (below the range) during a frame, a TUSER that
+arrives while that frame is still receiving line 5 sets FRAME_SHORT and CONFIG at one edge, and the count reads 5
+from then on.
 
 Matrices and thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -532,6 +588,13 @@ events within a ``pix_clk`` cycle, the order is fixed by the ``pix_clk`` edge at
      - the read returns the flag before the frame start
    * - a read of FRAME_COUNT against a frame start
      - the read returns the count before that frame
+   * - a write of DROPPED_COUNT whose access cycle ends at the edge that counts a loss
+     - the count is cleared first and the loss is then counted, so it reads 1, or 2 for two frames lost at that
+       edge
+   * - a read of DROPPED_COUNT whose access cycle ends at the edge that counts a loss
+     - the read returns the count before the loss, which shows in the next read
+   * - two frames lost in one cycle at a count of 254 or 255
+     - the count reads 255
    * - two transfers of the register port
      - never meet: the port performs one access at a time, in order
    * - a reset against a transfer in flight
@@ -567,7 +630,7 @@ Kiowa-RGBIR specification, section Minimum reset length.
      - not affected
      - as ``pix_rst_n``
    * - registers, staging and active sets
-     - reset values; pending flag, STATUS and FRAME_COUNT cleared
+     - reset values; pending flag, STATUS, FRAME_COUNT and DROPPED_COUNT cleared
      - not affected
      - as ``pix_rst_n``
    * - ``csr_ack``, ``csr_rdata``
