@@ -9,6 +9,28 @@ include tools/tools.mk
 include tools/layout.mk
 include tools/checks.mk
 
+# ECO 1 works on copies of the frozen sources under build/eco1/src, patched by eco/*.patch in name order, with
+# the test cases generated again by the patched generator
+ECO_DIR ?= build/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_CONFIG := signoff/kiowa_rgbir_eco1.toml
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BASE_FILES := $(wildcard rtl/*.sv tb/*.sv model/*.py) tests/cases/gen_cases.py
+include tools/eco.mk
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/patched.txt
+
+$(ECO_SRC)/patched.txt: $(call stamp,$(ECO_BASE_FILES) $(ECO_PATCHES))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/model $(ECO_SRC)/tests/cases
+	cp -r rtl tb $(ECO_SRC)/
+	cp model/*.py $(ECO_SRC)/model/
+	cp tests/cases/gen_cases.py $(ECO_SRC)/tests/cases/
+	for file in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$file || exit 1; done
+	$(PYTHON) $(ECO_SRC)/tests/cases/gen_cases.py --num-matrices $(NUM_MATRICES) > $(ECO_DIR)/cases.log
+	sha256sum $(ECO_PATCHES) > $@
+
 .PHONY: help ci model-check cases cases-check bench early signoff picture clean
 
 help:
