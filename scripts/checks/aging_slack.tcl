@@ -7,7 +7,7 @@ set endpoint_count 10
 if {[info exists ::env(CHECK_THREADS)]} {
   set_thread_count $::env(CHECK_THREADS)
 }
-set out_dir [file join build checks $name]
+set out_dir [file join [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks"}] $name]
 if {[info exists ::env(CHECK_SELFTEST_BAD)]} {
   set out_dir [file join build checks selftest $name]
 }

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] layout.tcl]
 set name clock_slew
 set limit 0.4
-set out_dir [file join build checks $name]
+set out_dir [file join [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks"}] $name]
 if {[info exists ::env(CHECK_SELFTEST_BAD)]} {
   set out_dir [file join build checks selftest $name]
 }

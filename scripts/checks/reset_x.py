@@ -66,7 +66,7 @@ def main():
             fail(name, f"missing input {args.design}")
         with open(args.design) as source:
             design = json.load(source)
-        root = os.path.dirname(os.path.abspath(args.design))
+        root = os.getcwd()
         design_files = [os.path.join(root, path) for path in design["files"]]
     models = [os.path.join(CELLS, "primitives.v"), os.path.join(CELLS, "sky130_fd_sc_hd.v"), SRAM_MODEL]
     testbench = os.path.join(HERE, "reset_x_tb.sv")
