@@ -11,6 +11,8 @@ ECO_FINAL_STAGE = eco1_finish
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SIGNOFF_DIR ?= build/signoff/kiowa_rgbir_eco1
 ECO_CHECK_DIR ?= build/checks_eco1
+ECO_HOOKS ?= tools/eco_hooks.tcl
+export ECO_HOOKS
 
 .PHONY: eco-synth eco-patch eco-layout eco-gds eco-views eco-bench eco-signoff eco-checks eco-checks-clock eco-handoff
 
@@ -41,7 +43,7 @@ $(ECO_DIR)/patch/patch.json: $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_FROZEN_VIEWS)/$(LAY
 eco-layout: $(ECO_LAYOUT_DIR)/$(ECO_FINAL_STAGE).odb
 
 $(ECO_LAYOUT_DIR)/eco1_edit.odb: $(ECO_DIR)/patch/patch.json $(ECO_FROZEN_LAYOUT)/$(ECO_START_STAGE).odb \
-		$(ECO_FROZEN_VIEWS)/$(LAYOUT_TOP)_slow.spef $(call stamp,flow/eco1_edit.tcl $(LAYOUT_HOOKS)) \
+		$(ECO_FROZEN_VIEWS)/$(LAYOUT_TOP)_slow.spef $(call stamp,flow/eco1_edit.tcl $(LAYOUT_HOOKS) $(ECO_HOOKS)) \
 		$(LAYOUT_INPUT_STAMPS)
 	@mkdir -p $(ECO_LAYOUT_DIR)/logs
 	LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_PATCH=$(ECO_DIR)/patch/patch.tcl \
