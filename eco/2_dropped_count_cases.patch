@@ -149,10 +149,15 @@
      run.write(HEIGHT, 12)
      run.frame(scene(rng, 8, 32), kind=ERR_FRAME_SHORT, error_row=7, note="7 of 12 lines")
      run.at(0)
-@@ -1041,6 +1073,42 @@
+@@ -1041,6 +1073,55 @@
      run.frame(random_mosaic(rng, 8, 32), note="started by the early TUSER")
      check_status(BLANKING)
  
++    # a TUSER inside mirrored row H+1 ends output row H-2 after 13 beats
++    run.frame(scene(rng, 8, 32), kind=ERR_BLANKING, vblank=2 * period + 13, note="TUSER at 2T+13")
++    run.frame(random_mosaic(rng, 8, 32), note="started by the early TUSER")
++    check_status(BLANKING)
++
 +    # Overlapping conditions: a TUSER in mid-line, with no TLAST or idle clock before it, cuts the open frame
 +    # without a line error. The flags are cleared and the count read as the cut frame starts, and both are read
 +    # again in the next frame.
@@ -172,7 +177,7 @@
 +        run.read(DROPPED_COUNT)
 +
 +    # inner line, then line H-1 before its TLAST: FRAME_SHORT alone
-+    for row, column in ((2, 13),):
++    for row, column in ((2, 13), (7, 20)):
 +        run.frame(scene(rng, 8, 32), hblank=64, kind=ERR_FRAME_SHORT, error_row=row, error_param=column,
 +                  note=f"TUSER at column {column} of line {row}")
 +        count = before_cut()
@@ -189,10 +194,18 @@
 +    run.frame(random_mosaic(rng, 8, 32))
 +    after_cut(FRAME_SHORT | CONFIG, count, 2)
 +
++    # a wider frame, cut in line 4 after its output row 1 has started
++    run.write(WIDTH, 64)
++    run.frame(scene(rng, 8, 64), kind=ERR_FRAME_SHORT, error_row=4, error_param=52,
++              note="TUSER at column 52 of line 4")
++    count = before_cut(width=32)
++    run.frame(random_mosaic(rng, 8, 32), note="started by the TUSER in mid-line")
++    after_cut(FRAME_SHORT, count, 1)
++
      # geometry out of range at TUSER
      for address, value in ((WIDTH, 8), (WIDTH, 1288), (HEIGHT, 6), (HEIGHT, 0)):
          run.write(address, value)
-@@ -1063,6 +1131,7 @@
+@@ -1063,6 +1144,7 @@
      run.wait(1000)
      run.read(STATUS, expect=0)
      run.read(FRAME_COUNT)
@@ -200,7 +213,7 @@
      return run
  
  
-@@ -1095,6 +1164,7 @@
+@@ -1095,6 +1177,7 @@
      run.write(COMMIT, 1)
      run.geometry(64, 12, 1, 500)
      normal()
@@ -208,7 +221,7 @@
      normal(PIX_RESET_DURING)
      after_pix_reset()
      normal()
-@@ -1102,14 +1172,18 @@
+@@ -1102,14 +1185,18 @@
      run.read(STATUS, mask=FLAGS, expect=FRAME_SHORT)
      run.write(STATUS, FRAME_SHORT)
      run.read(COMMIT)

@@ -23,7 +23,15 @@
  
    // bookkeeping limits
    localparam int MAX_FRAMES = 256;
-@@ -217,6 +226,9 @@
+@@ -182,6 +191,7 @@
+   longint frame_period [MAX_FRAMES];
+   longint frame_cut [MAX_FRAMES];
+   bit frame_reset_cut [MAX_FRAMES];
++  longint frame_tuser_cut [MAX_FRAMES];
+   int frame_error_row [MAX_FRAMES];
+   int frame_error_column [MAX_FRAMES];
+   int frame_seen_rows [MAX_FRAMES];
+@@ -217,6 +227,9 @@
    realtime last_ack_time;
    longint last_ack_cfg_cycle;
  
@@ -33,7 +41,7 @@
    // messages
  
    function automatic void show_error(string message);
-@@ -235,6 +247,10 @@
+@@ -235,6 +248,10 @@
      if (!finished) $display("%0.1f ns: %s", $realtime, message);
    endfunction
  
@@ -44,7 +52,7 @@
    // random numbers, from +seed
  
    function automatic int unsigned random_word();
-@@ -296,13 +312,13 @@
+@@ -296,13 +313,13 @@
    task automatic load_cases();
      string base;
      int handle;
@@ -60,7 +68,7 @@
        finish_run();
      end
      $fclose(handle);
-@@ -522,9 +538,14 @@
+@@ -522,9 +539,14 @@
        case (operation)
          OP_WRITE: begin
            csr_write_register(address, data);
@@ -75,7 +83,15 @@
            csr_check(address, data, script[index][15:0], $sformatf("script word %0d", index - 1));
          end
          OP_WAIT: begin
-@@ -663,6 +684,7 @@
+@@ -647,6 +669,7 @@
+     frame_period[s] = longint'(field(record, R_WIDTH)) + longint'(field(record, R_HBLANK));
+     frame_cut[s] = NEVER;
+     frame_reset_cut[s] = 1'b0;
++    frame_tuser_cut[s] = NEVER;
+     frame_error_row[s] = -1;
+     frame_error_column[s] = 0;
+     frame_seen_rows[s] = 0;
+@@ -663,6 +686,7 @@
      frame_cut[s] = cycle + 1;
      frame_error_row[s] = y;
      frame_error_column[s] = x;
@@ -83,15 +99,16 @@
    endfunction
  
    function automatic void row_started(int s, int y);
-@@ -685,6 +707,7 @@
+@@ -685,6 +709,8 @@
      longint line_start;
      bit tracking;
      bit user_beat;
 +    bit cut_in_line;
++    bit tuser_follows;
  
      s = frames_driven;
      if (s >= MAX_FRAMES) begin
-@@ -699,6 +722,11 @@
+@@ -699,6 +725,12 @@
      error_param = field(record, R_ERROR_PARAM);
      lines_sent = kind == ERR_FRAME_SHORT ? error_row : lines;
  
@@ -99,11 +116,12 @@
 +    // the next clock. The line ends without TLAST or an idle clock, so it raises no line error.
 +    cut_in_line = kind == ERR_FRAME_SHORT && error_param > 0;
 +    if (cut_in_line) lines_sent = error_row + 1;
++    tuser_follows = record + 1 < script_frames && field(record + 1, R_KIND) != STRAY;
 +
      // start of frame: after the blanking and the register writes it waits for
      if (!first_cycle_after_reset) begin
        wait_until(next_tuser);
-@@ -711,9 +739,14 @@
+@@ -711,9 +743,17 @@
          end
        end
      end
@@ -112,22 +130,28 @@
 -      if (frame_cut[s - 1] == NEVER) frame_cut[s - 1] = cycle;
 +      if (frame_cut[s - 1] == NEVER) begin
 +        frame_cut[s - 1] = cycle;
++        frame_tuser_cut[s - 1] = kind == STRAY ? NEVER : cycle;
 +        if (kind != STRAY) frames_lost(1);
++      end else begin
++        frame_tuser_cut[s - 1] = NEVER;
 +      end
      end
 +    if (kind == ERR_CONFIG) frames_lost(1);
  
      open_frame(s, record);
      frames_driven = s + 1;
-@@ -729,6 +762,7 @@
+@@ -729,6 +769,10 @@
        length = width;
        if (kind == ERR_LINE_SHORT && y == error_row) length = error_param + 1;
        if (kind == ERR_LINE_LONG && y == error_row) length = width + error_param;
-+      if (cut_in_line && y == error_row) length = error_param;
++      if (cut_in_line && y == error_row) begin
++        length = error_param;
++        if (tuser_follows) frame_tuser_cut[s] = cycle + longint'(length);
++      end
  
        for (int x = 0; x < length; x++) begin
          if (abort_frame) break;
-@@ -739,7 +773,16 @@
+@@ -739,7 +783,14 @@
          user_beat = y == 0 && x == 0 && kind != STRAY;
          if (tracking && x == length - 1 && kind == ERR_LINE_SHORT && y == error_row) line_error(s, y, x);
          if (tracking && x == width - 1 && kind == ERR_LINE_LONG && y == error_row) line_error(s, y, x);
@@ -135,17 +159,102 @@
 +        drive_beat(pixel(record, y, x), user_beat, x == length - 1 && !(cut_in_line && y == error_row));
 +      end
 +
-+      // the stream stays valid for the next frame's TUSER; the columns of the cut line are known as after a gap
++      // the stream stays valid for the next frame's TUSER
 +      if (cut_in_line && y == error_row && !abort_frame) begin
-+        frame_error_row[s] = y;
-+        frame_error_column[s] = length;
 +        trigger_slots(record, 0, lines_sent, 1'b1);
 +        next_tuser = cycle;
 +        return;
        end
        idle_stream();
        if (frame_error_row[s] >= 0) tracking = 1'b0;
-@@ -1053,6 +1096,7 @@
+@@ -776,6 +827,7 @@
+     end else begin
+       next_tuser = cycle + longint'(field(record, R_VBLANK));
+     end
++    if ((kind == ERR_FRAME_SHORT || kind == ERR_BLANKING) && tuser_follows) frame_tuser_cut[s] = next_tuser;
+   endtask
+ 
+   // output monitor
+@@ -804,10 +856,24 @@
+     return source >= 0 && source < frame_cut[s];
+   endfunction
+ 
++  // A TUSER ends the source row that is streaming in or being generated, and the output row built from it after
++  // as many beats as that row had taken. The result is that count, or -1 for a row that no TUSER cut. Before the
++  // TUSER comes the planned clock stands in, since the output row can start first.
++  function automatic int tuser_cut_beats(int s, int r);
++    longint source;
++    longint cut;
++    cut = frame_tuser_cut[s];
++    if (cut == NEVER || frame_reset_cut[s] || r >= frame_rows[s]) return -1;
++    source = source_start(s, r);
++    if (source < 0 || source >= cut || cut - source >= longint'(frame_width[s])) return -1;
++    return int'(cut - source);
++  endfunction
++
+   function automatic bit row_required(int s, int r);
+     longint source;
+     if (!row_may_start(s, r)) return 1'b0;
+     if (frame_cut[s] == NEVER) return 1'b1;
++    if (tuser_cut_beats(s, r) > 0) return 1'b1;
+     source = source_start(s, r);
+     return fixed_known && source + fixed_offset < frame_cut[s] - longint'(START_TOLERANCE);
+   endfunction
+@@ -963,15 +1029,24 @@
+     int s;
+     int width;
+     int index;
++    int cut_beats;
+     logic [23:0] wanted;
+     s = monitor_frame;
+     width = frame_width[s];
++    cut_beats = tuser_cut_beats(s, monitor_row);
++    if (monitor_column == cut_beats) begin
++      fail($sformatf("%s: output row %0d goes on past %0d beats, where a TUSER cut its source row", frame_label(s),
++                     monitor_row, cut_beats));
++    end
+     if (m_axis_tuser !== (monitor_row == 0 && monitor_column == 0)) begin
+       fail($sformatf("%s: TUSER %0d at row %0d column %0d", frame_label(s), m_axis_tuser, monitor_row, monitor_column));
+     end
+-    if (m_axis_tlast !== (monitor_column == width - 1)) begin
++    if (m_axis_tlast !== (cut_beats < 0 && monitor_column == width - 1)) begin
+       fail($sformatf("%s: TLAST %0d at row %0d column %0d", frame_label(s), m_axis_tlast, monitor_row, monitor_column));
+     end
++
++    // the samples of a cut row are not specified
++    if (cut_beats >= 0) return;
+     if (!column_known(s, monitor_row, monitor_column)) return;
+     index = frame_expect[s] + monitor_row * width + monitor_column;
+     wanted = expected[index];
+@@ -993,6 +1068,7 @@
+ 
+   function automatic void monitor_beat();
+     longint t;
++    int cut_beats;
+     t = cycle;
+     if (!pix_rst_n) begin
+       if (m_axis_tvalid) fail("m_axis_tvalid high during pix_rst_n");
+@@ -1002,8 +1078,17 @@
+ 
+     if (!m_axis_tvalid) begin
+       if (monitor_in_row && !monitor_skip) begin
+-        fail($sformatf("%s: output row %0d broken off at column %0d", frame_label(monitor_frame), monitor_row,
+-                       monitor_column));
++        cut_beats = tuser_cut_beats(monitor_frame, monitor_row);
++        if (cut_beats < 0) begin
++          fail($sformatf("%s: output row %0d broken off at column %0d", frame_label(monitor_frame), monitor_row,
++                         monitor_column));
++        end else if (monitor_column < cut_beats) begin
++          fail($sformatf("%s: output row %0d ends after %0d beats, but its source row had %0d when a TUSER cut it",
++                         frame_label(monitor_frame), monitor_row, monitor_column, cut_beats));
++        end else if (monitor_column == cut_beats) begin
++          note($sformatf("%s: output row %0d ends after %0d beats, where a TUSER cut its source row",
++                         frame_label(monitor_frame), monitor_row, cut_beats));
++        end
+       end
+       monitor_in_row = 1'b0;
+       return;
+@@ -1053,6 +1138,7 @@
        pix_rst_n = 1'b0;
        pix_resets++;
        cut_open_frames(1'b1);
@@ -153,7 +262,7 @@
      end
      if (cfg) begin
        cfg_rst_n = 1'b0;
-@@ -1071,6 +1115,7 @@
+@@ -1071,6 +1157,7 @@
    task automatic power_on_reset(real length_ns);
      pix_rst_n = 1'b0;
      cfg_rst_n = 1'b0;
@@ -161,7 +270,7 @@
      #(length_ns);
      pix_rst_n = 1'b1;
      cfg_rst_n = 1'b1;
-@@ -1091,7 +1136,7 @@
+@@ -1091,7 +1178,7 @@
    task automatic check_version();
      logic [15:0] version;
      csr_read_register(VERSION, version);
@@ -170,7 +279,7 @@
      if (int'(version[7:0]) != num_matrices) begin
        fail($sformatf("VERSION gives NUM_MATRICES %0d, the cases assume %0d; regenerate them with %s %0d",
                       version[7:0], num_matrices, "python3 tests/cases/gen_cases.py --num-matrices", version[7:0]));
-@@ -1132,12 +1177,18 @@
+@@ -1132,12 +1219,18 @@
  
    // tests
  
@@ -189,7 +298,7 @@
    endtask
  
    task automatic test_workload();
-@@ -1152,6 +1203,7 @@
+@@ -1152,6 +1245,7 @@
        $display("FIGURE pixels_per_clock %0.4f", real'(burst_pixels) / real'(burst_clocks));
      end
      $display("FIGURE latency_clocks %0d", latency_max);
@@ -197,7 +306,7 @@
    endtask
  
    // Reset sweep: each reset alone and both together, at the minimum length, asserted in every pix_clk cycle
-@@ -1218,11 +1270,12 @@
+@@ -1218,11 +1312,12 @@
      label = $sformatf("reset trial %0d (%s, %s, step %0d, %0.0f ns)", trial, mode_name(mode), access_name(write),
                        step, length_ns);
  
@@ -212,7 +321,7 @@
      @(negedge cfg_clk);
  
      // The request is raised ten cfg_clk cycles from now and taken at the next rising edge. The access cycle
-@@ -1335,8 +1388,9 @@
+@@ -1335,8 +1430,9 @@
        fail($sformatf("%s: EPSILON 0x%04h in the first cycle after the reset, 0x%04h later", label, first_data,
                       result));
      end
@@ -223,7 +332,7 @@
      host_release();
  
      if (!acknowledged) begin
-@@ -1446,7 +1500,7 @@
+@@ -1446,7 +1542,7 @@
  
    task automatic check_reset_values(string label);
      csr_check(ID, ID_VALUE, 16'hFFFF, label);
@@ -232,7 +341,7 @@
      csr_check(WIDTH, 16'd1280, 16'hFFFF, label);
      csr_check(HEIGHT, 16'd960, 16'hFFFF, label);
      csr_check(CONTROL, 16'd0, 16'hFFFF, label);
-@@ -1454,6 +1508,7 @@
+@@ -1454,6 +1550,7 @@
      csr_check(COMMIT, 16'd0, 16'hFFFF, label);
      csr_check(STATUS, 16'd0, 16'hFFFF, label);
      csr_check(FRAME_COUNT, 16'd0, 16'hFFFF, label);
@@ -240,7 +349,7 @@
      csr_check(8'h10, 16'hFFFF, 16'hFFFF, label);
      csr_check(8'h20, 16'd1024, 16'hFFFF, label);
      csr_check(8'h21, 16'd0, 16'hFFFF, label);
-@@ -1520,6 +1575,7 @@
+@@ -1520,6 +1617,7 @@
      end
      check_reset_values("after the last hold trial");
      test_mode_trial();
@@ -248,7 +357,7 @@
    endtask
  
    // With test_mode at 1 the reset pins reach the flops directly; each reset still clears its own side.
-@@ -1542,6 +1598,192 @@
+@@ -1542,6 +1640,192 @@
      host_release();
    endtask
  
@@ -441,7 +550,7 @@
    // Register traffic beside the stream, checked where no reset came in between.
    bit traffic_on;
  
-@@ -1563,15 +1805,16 @@
+@@ -1563,15 +1847,16 @@
          end
          1: begin
            csr_transfer(1'b0, VERSION, 16'h0000, 1'b0, data, acknowledged);
@@ -462,7 +571,7 @@
            end
          end
        endcase
-@@ -1595,6 +1838,7 @@
+@@ -1595,6 +1880,7 @@
        csr_transfer(1'b0, ID, 16'h0000, 1'b1, data, acknowledged);
        if (!acknowledged || data != ID_VALUE) fail($sformatf("ID reads 0x%04h after cfg_rst_n", data));
      end
@@ -470,7 +579,7 @@
      host_release();
      note(first ? "register read in the first cycle after the reset" : "register read after the pending transfer");
    endtask
-@@ -1664,6 +1908,7 @@
+@@ -1664,6 +1950,7 @@
    task automatic check_end_of_run();
      csr_check(ID, ID_VALUE, 16'hFFFF, "end of run");
      csr_check(STATUS, 16'h0000, 16'h007F, "end of run");
@@ -478,7 +587,7 @@
    endtask
  
    // main
-@@ -1701,6 +1946,7 @@
+@@ -1701,6 +1988,7 @@
      last_ack_time = 0;
      last_ack_cfg_cycle = 0;
      traffic_on = 1'b0;
