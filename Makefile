@@ -40,7 +40,10 @@ help:
 	@echo "make synth       synthesis into build/synth"
 	@echo "make layout      floorplan through the trial clock tree into build/layout"
 	@echo "make cases       regenerate the test inputs and expected outputs in tests/cases"
-	@echo "make handoff     the hand-off set of the final layout in build/handoff, with its manifest"
+	@echo "make handoff     the hand-off set of revision 2 (the ECO 1 layout) in build/handoff, with its manifest"
+	@echo "make eco-sources the ECO 1 copies of the RTL, bench and cases, patched by eco/*.patch"
+	@echo "make eco-layout  ECO 1 on the routed database of release 1.1, into build/eco1/layout"
+	@echo "make handoff-1.1 the hand-off set of the frozen layout of release 1.1 in build/handoff_1_1"
 
 # Reference model self-test and the floating-point study of the filter
 model-check:
@@ -77,16 +80,25 @@ early: $(LAYOUT_DIR)/6_detail_place.def
 
 $(LAYOUT_DIR)/6_detail_place.def: $(LAYOUT_DIR)/6_detail_place.odb
 
-# Every check that runs on a landing
-ci: model-check cases-check kit bench synth equivalence layout-place equivalence-placed early
+# Constraints of the ECO level on its synthesized netlist, which CI does not place
+.PHONY: eco-early
+eco-early: $(ECO_SYNTH_DIR)/$(TOP).v
+	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_SYNTH_DIR)/$(TOP).v -j $(SIGNOFF_CORES) --out build/signoff/eco1_early
 
-# Everything from a clean checkout to GDS and the hand-off views, the whole sign-off and the project's own
-# checks; the checks run even when the sign-off fails, and either failing fails the target
-signoff: kit synth layout-place layout-gds views
+# Every check that runs on a landing, for the frozen level and then for ECO 1
+ci: model-check cases-check kit bench synth equivalence layout-place equivalence-placed early eco-bench eco-early
+
+# Everything from a clean checkout to GDS and the hand-off views, for the frozen level and then for ECO 1 on its
+# database, with the whole sign-off and the project's own checks of each level in turn. The checks run even when
+# a sign-off fails, and any failure fails the target.
+signoff: kit synth layout-place layout-gds views eco-sources eco-views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/kiowa_rgbir || status=1; \
 	scripts/checks/run_all.sh || status=1; \
 	$(MAKE) checks-clock || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-checks-clock || status=1; \
 	exit $$status
 
 clean:
@@ -99,14 +111,37 @@ picture: $(FINAL_DEF)
 	  > $(LAYOUT_DIR)/logs/picture_final.log 2>&1
 	convert $(LAYOUT_DIR)/$(LAYOUT_TOP).png -colors 64 runs/layout.png
 
-# Hand-off set of the final layout: the views, the grade set-up and the scan description, with a manifest. The
-# manifest and the scan description are copied to runs/ for the commit.
+# Picture of the ECO 1 region, new cells highlighted, reduced to 64 colours
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT_DIR)/$(ECO_FINAL_STAGE).odb
+	@mkdir -p $(ECO_DIR)/picture
+	QT_QPA_PLATFORM=offscreen ECO_PICTURE_DEF=$(ECO_LAYOUT_DIR)/$(ECO_FINAL_STAGE).def \
+	  ECO_PICTURE_CELLS=$(ECO_LAYOUT_DIR)/eco1_edit.cells ECO_PICTURE=$(ECO_DIR)/picture/eco1_region.png \
+	  $(OPENROAD) -threads 4 -exit flow/eco1_picture.tcl > $(ECO_DIR)/picture/picture.log 2>&1
+	grep '^region' $(ECO_DIR)/picture/picture.log
+	convert $(ECO_DIR)/picture/eco1_region.png -resize 50% -colors 64 runs/eco1_region.png
+
+# Hand-off set of revision 2, the ECO 1 layout, with its LEF compared with release 1.1's. make handoff-1.1
+# gives the set of the frozen layout.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MANIFEST ?= runs/handoff_manifest.txt
 SCAN_DESCRIPTION ?= runs/scan_description.rst
 
-.PHONY: handoff
-handoff: views
+.PHONY: handoff handoff-1.1 handoff-set
+handoff: eco-views views
+	$(MAKE) handoff-set $(ECO_LEVEL)
+	cmp $(ECO_FROZEN_VIEWS)/$(LAYOUT_TOP).lef $(ECO_VIEWS_DIR)/$(LAYOUT_TOP).lef
+	{ echo "# LEF $(ECO_VIEWS_DIR)/$(LAYOUT_TOP).lef equals release 1.1's $(ECO_FROZEN_VIEWS)/$(LAYOUT_TOP).lef:"; \
+	  echo "# sha256 $$(sha256sum < $(ECO_FROZEN_VIEWS)/$(LAYOUT_TOP).lef | cut -c1-64)"; } >> $(HANDOFF_MANIFEST)
+	@tail -2 $(HANDOFF_MANIFEST)
+
+handoff-1.1: views
+	$(MAKE) handoff-set HANDOFF_DIR=build/handoff_1_1 HANDOFF_MANIFEST=build/handoff_1_1.manifest.txt \
+	  SCAN_DESCRIPTION=build/handoff_1_1.scan_description.rst
+
+# The views, the grade set-up and the scan description of one level, with a manifest. The manifest and the scan
+# description are copied to runs/ for the commit.
+handoff-set:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/grade
 	cp $(VIEW_FILES) $(HANDOFF_DIR)/
