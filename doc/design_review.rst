@@ -192,7 +192,9 @@ Bench runs are named by their plusargs (``test=NAME``). Model checks are ``pytho
      - ``make formal-mutants``: each mutated module proven equal to the original at every output, by induction
        over ten cycles and from a start of zeros for eleven, for the row stream of the stream input (a row's
        beats on consecutive clocks from column 0, none in reset, scan shift off), with the clock gates taken
-       as register enables. A copy that loads word 2 in slot 1 fails the proof.
+       as register enables. A copy that loads word 2 in slot 1 fails the proof. The same proofs with the stream
+       input in front of the line buffer and every sensor pin, register input and reset free, and a proof by
+       k-induction that the stream input keeps that row stream for every input, close the assumption (E16).
    * - R23
      - Sign-off mutant of the control draw: the ``write_slot & ~row_odd`` term of SRAM 0's enable in
        ``kr_guided_filter`` stuck at 1, so that SRAM is enabled in every cycle of a pair's access window.
@@ -203,3 +205,132 @@ Bench runs are named by their plusargs (``test=NAME``). Model checks are ``pytho
        so those writes store what was just read. A row cut short by TUSER can leave a wrong word at its last
        pair, but the next frame's row 0 writes every pair before any read.
      - Argument only. A proof needs the SRAM contents.
+
+ECO 1
+-----
+
+The ECO 1 plan (the dropped-frame count of revision 2) was reviewed before the first ECO run by a reader who had
+only the requirements, the change and the plan, and who worked the clock arrival at the new flops, hold, the scan
+order and the register's outcomes through it. E1 to E14 are that review's findings, E15 was found by the bench
+copy, and E16 answers the question that the change asked about survivors 8 and 29. Runs of the ECO are named in
+the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The malformed-input table's conditions overlap. A TUSER beat with TLAST while W is 8 meets CONFIG and
+       LINE_SHORT for the new frame, and a TUSER inside line H-1 meets FRAME_SHORT and BLANKING for the old one.
+       A counter that adds every pulse would count 6 where the specification gives 5, and 5 where it gives 4.
+     - high
+     - The counter adds the OR of each group: the frame being received or started (line errors, CONFIG) and the
+       frame before the TUSER (FRAME_SHORT, BLANKING). The stream input raises one flag for each frame in these
+       cases, and the interface specification now says which (Dropped frames).
+     - Bench: ``test=malformed`` frames 32 to 37, a TUSER inside an inner line, inside line H-1, and a TUSER
+       with TLAST while W is 8, each with STATUS and DROPPED_COUNT checked before and after.
+   * - E2
+     - The plan's bench left the outcomes unreached: saturation, a clear or a read at the edge of a loss, each
+       reset alone with a count above 0, an access in the first cycle after each reset.
+     - high
+     - The bench copy keeps its own count of lost frames from the stream rules and checks each outcome in the
+       existing runs.
+     - Bench: ``test=reset_sweep`` (both seeds) for the loss edge, 254 CONFIG beats and two losses at 254 and
+       255, and the resets; ``test=reset_traffic``, ``test=registers`` and ``test=malformed`` for the counts.
+   * - E3
+     - The leaf rule looked only at fanout. Today the register clock pins keep 0.7 ps to the clock slew limit at
+       the typical corner (150 ps), and a clkbuf_4 with 16 sinks in two clusters reads 186.8 ps there.
+     - high
+     - The leaf must have room by its buffer's drive (12 sinks on clkbuf_4, 16 on clkbuf_8, 20 on clkbuf_16),
+       and the new flops are placed beside the leaf's sinks. Every other clock net is held whole in routing.
+     - ``signoff`` clocks and the own ``clock_slew`` check on the ECO layout, at every corner and mode; the
+       failing leaf is recorded in the ECO run table.
+   * - E4
+     - The leaf net that gains the new flops is routed again, so its old sinks arrive later, and hold into them
+       loses margin with no repair on unchanged cells.
+     - medium
+     - Only that leaf net of the clock moves. Hold is judged on the extracted ECO layout.
+     - ``signoff`` slack (hold, both modes, slow and fast corners) and ``make eco-checks-clock``.
+   * - E5
+     - Hold was planned at the fast corner only and on the scan links only; a link from an early leaf to a late
+       one can miss at the slow corner.
+     - medium
+     - Hold is judged by the sign-off at every corner and mode; a link that misses gets a delay cell.
+     - ``signoff`` slack on the ECO layout.
+   * - E6
+     - A hand-written edit of the read path (an OR of the count at 0x09, bits 8 and 9 inverted at 0x01) takes
+       about 14 cells, against the plan's 72 added and 87 removed.
+     - low
+     - None. The change is brought in as the new synthesis built it, cut where the database already has the same
+       function, as the change asks; the cells are counted as goals.
+     - ``signoff`` equiv and frozen on the ECO layout (cells_added, cells_removed).
+   * - E7
+     - Signatures taken with ``test_mode`` at 0 make the reset behind the test-mode bypass equal to the
+       synchronizer output in front of it, so the new flops' reset could come from the synchronizer.
+     - medium
+     - Scan enable and ``test_mode`` take random values like every other input in the signatures.
+     - Own checks on the ECO netlist: the scan flush of every chain and the reset check; ``signoff`` crossings.
+   * - E8
+     - An antenna diode on a swept net either keeps the old gates alive or is left on a dead net.
+     - medium
+     - The sweep removes a diode whose net has no other load; new diodes come only from the route stage.
+     - ``signoff`` antenna and placement on the ECO layout.
+   * - E9
+     - Fill taken out and put back over the whole die would count as thousands of cells removed and added.
+     - medium
+     - Fill is put back by the same rule at the same sites and keeps its names; only the removed and added logic
+       cells count.
+     - ``signoff`` frozen (placement item, cells_added, cells_removed).
+   * - E10
+     - The counter and the read multiplexer lie about 700 um apart, so the count's nets carry over 100 fF and
+       small new gates break the 0.75 ns slew limit.
+     - medium
+     - New gates with long outputs take their strongest size, and slew and load are repaired on the changed
+       nets alone, with every cell and net of release 1.1 held.
+     - ``signoff`` electrical on the ECO layout.
+   * - E11
+     - The plan left out the ECO's records: CI, sign-off configuration, runs, README, integration notes, the
+       scan description and the unchanged LEF.
+     - medium
+     - Each has its place: ``make ci`` runs the ECO bench and mutants, ``make signoff`` both levels, ``make
+       eco-handoff`` the ECO views with the LEF compared.
+     - The run table, the integration notes and the release notes of 1.2.
+   * - E12
+     - The nearest chain flop could be a ``cfg_clk`` flop, and one chain grows by eight.
+     - low
+     - Only ``pix_clk`` chain flops are taken; the chain lengths are given in the scan description.
+     - Own scan flush on the ECO netlist through all eight chains.
+   * - E13
+     - The clear reads the held address, a ``cfg_clk`` register, so the path to the counter crosses clocks.
+     - low
+     - The register port's bound of 12.5 ns from the holding registers to ``pix_clk`` covers the new endpoints.
+     - ``signoff`` crossings, constrained and slack (path delay group).
+   * - E14
+     - The signature seed decides nets that are 1 in about 64 of 65,536 patterns, so another seed could build
+       another ECO.
+     - low
+     - The seed is fixed, and such rare nets are never matched; the cell table counts inverters apart.
+     - Two runs of the cone script give the same patch.
+   * - E15
+     - A TUSER inside line 3 or later of a frame cuts the output row built from that line: the burst stops short
+       of W beats, without TLAST. The interface specification of revision 1 described every output row as W
+       beats.
+     - medium
+     - The design is unchanged; the interface specification (ISP stream) now states the cut row, for both
+       revisions.
+     - Bench: ``test=malformed`` frame 34, a TUSER at column 20 of line H-1, with the cut burst's length and
+       the missing TLAST checked.
+   * - E16
+     - Survivors 8 and 29 were proved equal only for rows that keep the stream rules. A row whose input line is
+       cut by a line error completes as a whole output row: can they show there?
+     - none
+     - None needed. After a line error the stream input still sends the row's W beats on consecutive clocks from
+       column 0 (with raw TDATA), and a TUSER only ends a row or starts one at column 0, so every row keeps the
+       rule. The specification leaves such a row's samples open where the filter window reaches past the cut.
+     - ``make formal-mutants``: the stream input's row stream proven by k-induction for every input, and both
+       mutants proven equal with the stream input in front of the line buffer and every input free.
