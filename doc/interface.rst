@@ -268,8 +268,10 @@ is set on pixel (0, 0) and TLAST on pixel W-1 of every row. From an input pixel 
 at most four line times (5,504 clocks at a 1,376-clock line), and the stream carries one pixel per clock in and out.
 
 A TUSER beat ends the row that the block is taking in or generating at that moment (a line, or one of the three
-mirrored rows), and the output row built from that row then ends after fewer than W beats, without TLAST. The
-TUSER's own frame starts as usual. An output row whose input line was cut by a line error still completes as a whole
+mirrored rows). The output row built from that row ends early as well, without TLAST: it has as many beats as
+the cut row had when the TUSER came, and their samples are not specified. This happens whenever a TUSER comes
+inside line 3 or later of a frame, or among its mirrored rows, since output row r is built while input row r+3
+streams in. The TUSER's own frame starts as usual. An output row whose input line was cut by a line error still completes as a whole
 burst, but its samples are not specified where a pixel's filter window reaches past the cut.
 
 ``m_axis_tdata[11:0]`` is the Bayer sample of the site's colour and ``m_axis_tdata[23:12]`` the IR sample of the
