@@ -14,9 +14,11 @@ set patch_file $::env(ECO_PATCH)
 
 # Settings of the edit, by step
 set eco_leaf_radius 120.0
-set eco_leaf_room [dict create sky130_fd_sc_hd__clkbuf_4 12 sky130_fd_sc_hd__clkbuf_8 16 sky130_fd_sc_hd__clkbuf_16 20]
+set eco_leaf_group 4
+set eco_leaf_room [dict create sky130_fd_sc_hd__clkbuf_4 8 sky130_fd_sc_hd__clkbuf_8 16 sky130_fd_sc_hd__clkbuf_16 20]
 set eco_place_rounds 4
 set eco_place_fanout 16
+set eco_place_reach 150.0
 set eco_flop_size 4
 set eco_slew_margin 20
 set eco_long_net 150.0
@@ -250,10 +252,12 @@ proc place_by_neighbours {insts rounds {held {}}} {
 }
 place_by_neighbours $new_insts $eco_place_rounds
 
-# Clock: a leaf near the new flops with room for them, whose latest sink arrives nearest to the sources' mean
-# arrival. The room is a sink count by the leaf buffer's drive: the tree's own leaves reach 130 to 140 ps of
-# clock-pin slew at the typical corner with 15 or 16 sinks in one cluster, against the limit of 150 ps, and
-# the new flops make a second cluster on the leaf's net.
+# Clock: the leaves near the new flops, taken in order of how near their latest sink's arrival is to the mean
+# arrival at the flops that feed the counter, each up to its room and only for a group of at least
+# eco_leaf_group flops, so that few leaf nets change. The room is a sink count by the leaf buffer's
+# drive: at the typical corner the tree's own leaves reach 130 to 140 ps of clock-pin slew with 15 or 16 compact
+# sinks on clkbuf_8 and up to 125 ps with 8 on clkbuf_4, against the limit of 150 ps, and a clkbuf_4 with 12 sinks
+# in two clusters read 170 ps.
 set x 0
 set y 0
 foreach flop $new_flops {
@@ -265,7 +269,7 @@ set flops_x [expr {$x / [llength $new_flops]}]
 set flops_y [expr {$y / [llength $new_flops]}]
 puts [format "eco flops: mean position (%.1f, %.1f) um before the clock" [expr {$flops_x / double($dbu)}] \
   [expr {$flops_y / double($dbu)}]]
-set best ""
+set candidates {}
 puts [format "%-24s %-12s %6s %6s %8s %9s" "leaf net" driver sinks room latest distance]
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -292,41 +296,55 @@ foreach net [$block getNets] {
   if {[lsearch -exact [get_name $clocks] pix_clk] < 0} {
     continue
   }
-  set room [dict get $eco_leaf_room [[[$driver getInst] getMaster] getName]]
-  set fits [expr {[llength $sinks] + [llength $new_flops] <= $room}]
-  puts [format "%-24s %-12s %6d %6d %8.3f %9.1f%s" [$net getName] [regsub {.*__} [[[$driver getInst] getMaster] getName] {}] \
-    [llength $sinks] $room $latest $distance [expr {$fits ? "" : "  full"}]]
-  if {$fits && ($best eq "" || abs($latest - $source_arrival) < abs([lindex $best 1] - $source_arrival))} {
-    set best [list $net $latest $sinks]
+  set room [expr {[dict get $eco_leaf_room [[[$driver getInst] getMaster] getName]] - [llength $sinks]}]
+  puts [format "%-24s %-12s %6d %6d %8.3f %9.1f" [$net getName] [regsub {.*__} [[[$driver getInst] getMaster] getName] {}] \
+    [llength $sinks] [expr {max($room, 0)}] $latest $distance]
+  if {$room > 0} {
+    lappend candidates [list $net [expr {abs($latest - $source_arrival)}] $latest $room $sinks]
   }
 }
-if {$best eq ""} {
-  error "no pix_clk leaf within $eco_leaf_radius um of the new flops with room for [llength $new_flops] sinks"
+set leaves {}
+set leaf_nets {}
+set waiting $new_flops
+foreach candidate [lsort -real -index 1 $candidates] {
+  if {[llength $waiting] == 0} {
+    break
+  }
+  lassign $candidate leaf_net offset latest room sinks
+  if {$room < min($eco_leaf_group, [llength $waiting])} {
+    continue
+  }
+  set taken [lrange $waiting 0 [expr {min($room, [llength $waiting]) - 1}]]
+  set waiting [lrange $waiting [llength $taken] end]
+  foreach flop $taken {
+    [$flop findITerm CLK] connect $leaf_net
+  }
+  dict set changed_nets [$leaf_net getName] 1
+  dict set leaf_nets [$leaf_net getName] 1
+  lappend leaves [list $leaf_net $sinks $taken]
+  puts [format "eco clock: leaf %s takes %d flops, latest sink %.3f ns against the sources' %.3f ns" \
+    [$leaf_net getName] [llength $taken] $latest $source_arrival]
 }
-lassign $best leaf_net leaf_latest leaf_sinks
-puts [format "eco clock: leaf %s, latest sink %.3f ns against the sources' %.3f ns" [$leaf_net getName] \
-  $leaf_latest $source_arrival]
-foreach flop $new_flops {
-  [$flop findITerm CLK] connect $leaf_net
+if {[llength $waiting] > 0} {
+  error "no room on the pix_clk leaves within $eco_leaf_radius um for [llength $waiting] of the new flops"
 }
-dict set changed_nets [$leaf_net getName] 1
 
-# The new flops sit beside the leaf's sinks, so that its net stays short; the other new cells follow them
-set x 0
-set y 0
-foreach sink $leaf_sinks {
-  lassign [center $sink] cx cy
-  incr x $cx
-  incr y $cy
-}
-set flops_x [expr {$x / [llength $leaf_sinks]}]
-set flops_y [expr {$y / [llength $leaf_sinks]}]
-foreach flop $new_flops {
-  $flop setLocation $flops_x $flops_y
+# Each new flop sits beside the sinks of its leaf, so that the leaf's net stays short; the other new cells
+# follow them
+foreach leaf $leaves {
+  lassign $leaf leaf_net sinks taken
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [center $sink] cx cy
+    incr x $cx
+    incr y $cy
+  }
+  foreach flop $taken {
+    $flop setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  }
 }
 place_by_neighbours $new_insts $eco_place_rounds $new_flops
-puts [format "eco flops: at (%.1f, %.1f) um, by the sinks of the leaf" [expr {$flops_x / double($dbu)}] \
-  [expr {$flops_y / double($dbu)}]]
 
 # A new gate whose output spans more than eco_long_net um takes the strongest size of its function, so that
 # its net needs no buffer
@@ -367,33 +385,52 @@ puts "eco sizes: $upsized gates with long outputs upsized"
 proc legalize {insts} {
   remove_fillers
 
-  # Sites under the clock nets' met1 and met2 take no new cell: the route stage holds those wires, and a pin
-  # under them could not be reached
+  # Sites under the clock nets' met1 and met2 within reach of the new cells take no new cell: the route stage
+  # holds those wires, and a pin under them could not be reached. The signal nets' wires are held too, but
+  # blocking their sites as well pushed new cells 100 to 300 um from their places.
   set block [ord::get_db_block]
-  set margin [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
-  set blockages {}
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(0.5 * $dbu)}]
+  set reach [expr {round($::eco_place_reach * $dbu)}]
+  set points [lmap inst $insts {center $inst}]
+  set region [list [expr {[tcl::mathfunc::min {*}[lmap point $points {lindex $point 0}]] - $reach}] \
+    [expr {[tcl::mathfunc::min {*}[lmap point $points {lindex $point 1}]] - $reach}] \
+    [expr {[tcl::mathfunc::max {*}[lmap point $points {lindex $point 0}]] + $reach}] \
+    [expr {[tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]] + $reach}]]
+  set clock_nets {}
   foreach port {pix_clk cfg_clk} {
     foreach level [clock_levels $port] {
       foreach entry $level {
-        set wire [[lindex $entry 0] getWire]
-        if {$wire eq "NULL"} {
-          continue
-        }
-        $shapes begin $wire
-        while {[$shapes next $shape]} {
-          if {[$shape isVia]} {
-            continue
-          }
-          if {[[$shape getTechLayer] getName] ni {met1 met2}} {
-            continue
-          }
-          set box [$shape getBox]
-          lappend blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] \
-            [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-        }
+        dict set clock_nets [[lindex $entry 0] getName] 1
       }
+    }
+  }
+  set blockages {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    if {![dict exists $clock_nets [$net getName]]} {
+      continue
+    }
+    set layers {met1 met2}
+    set grow $margin
+    set box [$wire getBBox]
+    if {[$box xMax] < [lindex $region 0] || [$box xMin] > [lindex $region 2]
+        || [$box yMax] < [lindex $region 1] || [$box yMin] > [lindex $region 3]} {
+      continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni $layers} {
+        continue
+      }
+      set box [$shape getBox]
+      lappend blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $grow}] \
+        [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
     }
   }
 
@@ -425,6 +462,17 @@ proc legalize {insts} {
   check_placement -verbose
 }
 legalize $new_insts
+
+# Mean position of the new flops as placed
+set x 0
+set y 0
+foreach flop $new_flops {
+  lassign [center $flop] cx cy
+  incr x $cx
+  incr y $cy
+}
+set flops_x [expr {$x / [llength $new_flops]}]
+set flops_y [expr {$y / [llength $new_flops]}]
 
 # Scan: the new flops go ahead of the nearest pix_clk chain flop, in a nearest-neighbour walk from the flop
 # that feeds it
@@ -514,7 +562,7 @@ foreach inst [$block getInsts] {
 }
 set held_nets {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && (![dict exists $changed_nets [$net getName]] || $net eq $leaf_net)} {
+  if {![$net isSpecial] && (![dict exists $changed_nets [$net getName]] || [dict exists $leaf_nets [$net getName]])} {
     $net setDoNotTouch 1
     lappend held_nets $net
   }

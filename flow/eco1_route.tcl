@@ -30,7 +30,7 @@ foreach port {pix_clk cfg_clk} {
 
 # Nets with wire on the lower layers near a pin of a new cell keep their wires but are not held, so that the
 # router can move them aside for the way into that pin
-set pin_margin [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set pin_margin 0
 set new_cells {}
 set list [open $result_dir/eco1_edit.cells]
 foreach name [split [string trim [read $list]] "\n"] {
@@ -84,6 +84,7 @@ proc over_new_cell {wire} {
 
 # Held nets
 set eco_pin_levels 2
+set eco_free_near_pins 1
 set released {}
 set held_nets {}
 set held 0
@@ -95,7 +96,8 @@ foreach net [$block getNets] {
   }
   set is_trunk [dict exists $trunk [$net getName]]
   set free_clock [expr {![dict exists $trunk [$net getName]] && [string match clock_leaf_* [$net getName]]}]
-  if {(![dict exists $clock_nets [$net getName]] || $free_clock) && [over_new_cell [$net getWire]]} {
+  if {$eco_free_near_pins && (![dict exists $clock_nets [$net getName]] || $free_clock)
+      && [over_new_cell [$net getWire]]} {
     lappend released [$net getName]
     continue
   }
