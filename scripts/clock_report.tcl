@@ -167,6 +167,18 @@ foreach clock [all_clocks] {
       puts [format "    %-48s %-10s %6.3f %6.3f" {*}$stage]
     }
   }
+  if {[info exists ::env(CLOCK_REPORT_SINKS)] && $::env(CLOCK_REPORT_SINKS) ne ""} {
+    set named [lsearch -all -inline -glob [lmap pin $sinks {get_full_name $pin}] $::env(CLOCK_REPORT_SINKS)]
+    if {[llength $named] == 0 && $name eq "pix_clk"} {
+      lappend failures "no $name sink matches $::env(CLOCK_REPORT_SINKS)"
+    }
+    foreach pin $named {
+      puts "  stages to $pin:"
+      foreach stage [clock_stages $pin] {
+        puts [format "    %-48s %-10s %6.3f %6.3f" {*}$stage]
+      }
+    }
+  }
   if {$latest > $clock_max_insertion} {
     lappend failures [format "%s: insertion %.3f ns over %.2f ns" $name $latest $clock_max_insertion]
   }
