@@ -96,7 +96,7 @@ eco-checks:
 
 eco-checks-clock:
 	@mkdir -p $(ECO_CHECK_DIR)
-	LAYOUT_DIR=$(ECO_LAYOUT_DIR) CLOCK_REPORT_STAGE=$(ECO_FINAL_STAGE) \
+	LAYOUT_DIR=$(ECO_LAYOUT_DIR) CLOCK_REPORT_STAGE=$(ECO_FINAL_STAGE) CLOCK_REPORT_SINKS='u_csr.dropped_count*' \
 	  CLOCK_REPORT_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef \
 	  $(LAYOUT_RUN) scripts/clock_report.tcl > $(ECO_CHECK_DIR)/clock_report.log 2>&1; \
-	  status=$$?; grep -E '^(parasitics|pix_clk|cfg_clk|FAIL)|clock report' $(ECO_CHECK_DIR)/clock_report.log; exit $$status
+	  status=$$?; grep -E '^(parasitics|pix_clk|cfg_clk|FAIL)|clock report|stages to u_csr' $(ECO_CHECK_DIR)/clock_report.log; exit $$status
