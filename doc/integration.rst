@@ -2,15 +2,50 @@ Kiowa-RGBIR integration notes
 =============================
 
 Kiowa-RGBIR is delivered as a hard block for the camera processor's top level. This page lists what chip
-integration receives and what it must provide. Ports, registers and the stream rules are in the Kiowa-RGBIR
+integration receives and what it must provide. It describes revision 2 of the block (release 1.2), which ECO 1
+made on the layout of release 1.1; the section Changes in revision 2 lists what differs. Ports, registers and the stream rules are in the Kiowa-RGBIR
 interface specification. The floorplan and the clock and power plans are in the Kiowa-RGBIR specification.
+
+Changes in revision 2
+---------------------
+
+ECO 1 adds one register and changes one constant. Pins, pin order, the outline, the abstract, the clocks, the
+modes and every timing budget are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.1 (revision 1)
+     - Release 1.2 (revision 2)
+   * - register 0x09
+     - reads 0, ignores writes
+     - DROPPED_COUNT: frames lost since reset, saturating at 255; any write clears it
+   * - VERSION (0x01)
+     - 0x010A
+     - 0x020A
+   * - scan chain 3 (``scan_in[3]`` to ``scan_out[3]``)
+     - 1,477 flops
+     - 1,485 flops: the eight counter flops sit between
+       ``u_matrix_store.thresholds[115]`` and ``u_csr.frame_count[9]``
+   * - scan flops in all
+     - 10,383
+     - 10,391
+   * - abstract LEF
+     - sha256 26815ea1...
+     - equal, byte for byte (``make handoff`` compares them)
+
+Software tells the revisions apart by VERSION ``[15:8]``. The other seven chains keep their lengths (1,476 or
+1,477 on ``pix_clk``, 47 on ``cfg_clk``), so a tester's patterns need only chain 3's new order, which
+``scan_chains.txt`` gives. The timing views (Liberty and SPEF) and the netlists are written again from the ECO layout.
 
 Hand-off views
 --------------
 
-``make handoff`` gathers the hand-off set of the final layout in ``build/handoff`` (or ``HANDOFF_DIR``). It first
-runs ``make views``, which rebuilds any view in ``build/views`` that is older than the final layout or the scripts
-that write it. ``make signoff`` builds the layout and the views from a clean checkout. The set also holds a
+``make handoff`` gathers the hand-off set of revision 2 in ``build/handoff`` (or ``HANDOFF_DIR``), from the ECO
+layout's views in ``build/eco1/views``, and compares its LEF with release 1.1's; ``make handoff-1.1`` gathers the
+set of the frozen layout. Each first rebuilds the views whose sources changed. ``make signoff`` builds the layout and the views from a clean checkout. The set also holds a
 manifest that gives each file's size and sha256 sum with the commit and the layout it came from. The manifest and
 the scan description are committed with the run records, and nothing else of the set is.
 
@@ -190,8 +225,9 @@ block identifier 0x4B52, which serves as a first check of the connection.
 
    * - Addresses
      - Contents
-   * - 0x00 to 0x08
-     - identifier, version, frame size, control, regularization, commit, status and frame count
+   * - 0x00 to 0x09
+     - identifier, version, frame size, control, regularization, commit, status, frame count and (revision 2)
+       the dropped-frame count
    * - 0x10 to 0x18
      - the nine thresholds between the ten matrices
    * - 0x20 to 0xBB
