@@ -16,3 +16,20 @@ kiowa_rgbir,setup_slack_ns,0.609871
 kiowa_rgbir,synth_cells,37873
 kiowa_rgbir,timed_endpoints,51398
 kiowa_rgbir,wire_length_um,2.77538e+06
+kiowa_rgbir_eco1,bench_latency_clocks,4168
+kiowa_rgbir_eco1,bench_pixels_per_clock,1
+kiowa_rgbir_eco1,bench_stream_end_ns,1.42619e+06
+kiowa_rgbir_eco1,bench_stream_start_ns,33238
+kiowa_rgbir_eco1,cell_area_um2,600238
+kiowa_rgbir_eco1,core_area_um2,7.10439e+06
+kiowa_rgbir_eco1,die_area_um2,7.32326e+06
+kiowa_rgbir_eco1,excepted_endpoints,15350
+kiowa_rgbir_eco1,exceptions,10
+kiowa_rgbir_eco1,hold_slack_ns,0.097118
+kiowa_rgbir_eco1,max_delays_ns,12.5
+kiowa_rgbir_eco1,period_ns,12.5
+kiowa_rgbir_eco1,power_mw,158.152
+kiowa_rgbir_eco1,setup_slack_ns,0.073529
+kiowa_rgbir_eco1,synth_cells,37077
+kiowa_rgbir_eco1,timed_endpoints,51446
+kiowa_rgbir_eco1,wire_length_um,2.78543e+06
