@@ -1,6 +1,53 @@
 Kiowa-RGBIR release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 is revision 2 of the block. ECO 1 adds the DROPPED_COUNT register at 0x09, a count of the frames lost
+since reset that saturates at 255 and clears on any write, and makes VERSION read 0x020A; the interface
+specification gives its outcomes (sections Dropped frames and Requests that meet). It was made as a functional ECO
+on the routed database of release 1.1, which the frozen RTL and scripts still rebuild: the patched RTL was
+synthesized, the cones of the ten changed read-data register inputs and the eight new counter flops were brought
+into the database where it did not already compute the same function, and the dead gates were swept. No start
+cell moved; 130 cells came in (101 gates, 8 scan flops, 20 slew buffers and a scan-enable buffer) and 87 went.
+The pins, pin order, outline, met5, the LEF and every clock net above the leaves are those of release 1.1. The
+counter's flops hang on two existing leaf buffers and join scan chain 3, which grows from 1,477 to 1,485 flops.
+
+The whole sign-off of the ECO layout (commit a56e5ce, ``runs/eco1.rst``) ended SIGNOFF OPEN, open only on the
+mutant tool row, as at release 1.1, and on the plan's goal of 400 rerouted nets (406), and every one of the
+project's own checks passed on it. The release runs are in ``runs/release_1_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - registers
+     - 0x00 to 0x08 and the staging set
+     - DROPPED_COUNT at 0x09 as well; VERSION 0x020A
+   * - setup at ss_100C_1v60, aged (ns)
+     - +0.610 func, +1.545 shift
+     - +0.074 func and shift
+   * - scan flops; chain 3
+     - 10,383; 1,477
+     - 10,391; 1,485
+   * - cell area
+     - 599,314 um²
+     - 600,238 um²
+   * - power on the workload (estimate)
+     - 158.1 mW
+     - 158.2 mW
+   * - mutants, default draw
+     - 26 of 30 in the whole run, 25 of 30 in the release run
+     - 25 of 30 (survivor 24, the proof time-out)
+
+Hold, clock insertion and skew, slews, IR drop, DRC, LVS and antennas are unchanged. Open: the mutant tool rows,
+the rerouted-net goal of the ECO, and thin margins (skew 7 ps, clock-pin slew 0.7 ps, and the ECO's setup 74 ps).
+``make handoff`` gives the hand-off set of revision 2 and ``make handoff-1.1`` that of release 1.1.
+
 Release 1.1
 -----------
 

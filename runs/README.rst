@@ -138,3 +138,63 @@ unless a row says otherwise; figures that depend on the SRAMs rest on their typi
      - 0
      - 49.4%
      - release_1_1
+   * - ECO 1, first route with every wire free
+     - before f5782cd
+     - edit, route; frozen, goals, equiv: FAIL (met5 vias and a trunk net moved; 424 nets rerouted)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - eco1
+   * - ECO 1, held nets, first timing
+     - before f5782cd
+     - routed, parasitics, slack, electrical, clocks: FAIL (unescaped names, slews 3.78 ns, clock-pin slew 186.8 ps)
+     - -2.936
+     -
+     -
+     - 0
+     -
+     -
+     - eco1
+   * - ECO 1, sizing and repair on new nets
+     - before f5782cd
+     - routed; slack, electrical: FAIL (setup of the clear, scan-enable slew 0.769 ns)
+     - -0.341
+     - -0.623
+     - +0.097 at ff
+     - 0
+     -
+     -
+     - eco1
+   * - ECO 1, cells moved by sizing
+     - before f5782cd
+     - routed; frozen, parasitics: FAIL (two held cells shifted a site)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - eco1
+   * - ECO 1, first whole sign-off
+     - before f5782cd
+     - whole sign-off: FAIL (clock-pin slew 169.6 ps at tt on one clkbuf_4 leaf), run stopped at DRC
+     - not negative
+     - 0
+     - +0.097 at ff
+     - 0
+     -
+     - 49.4%
+     - eco1
+   * - ECO 1, whole sign-off
+     - a56e5ce
+     - whole sign-off: OPEN (mutants tool row, nets_rerouted 406); own checks: all pass
+     - +0.074
+     - 0
+     - +0.097 at ff
+     - 0
+     - 0
+     - 49.4%
+     - eco1

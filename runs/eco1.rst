@@ -97,7 +97,8 @@ as well as during legalization, and only new cells get the legalizer's padding.
 Clock slew of the leaves
 ------------------------
 
-The first whole sign-off (``signoff run ... -j 8 --record``) passed every check but two:
+The first whole sign-off (``signoff run ... -j 8 --record``) was stopped while DRC ran, once the cause below was
+clear. Of the checks that had ended, all passed but clocks, and mutants ended OPEN under the tool row:
 
 .. code-block:: text
 
