@@ -308,14 +308,17 @@ What the top level must provide
 Open items
 ----------
 
-The whole sign-off of the layout of this release passed, and so did every one of the project's own checks, but
-the release run of the sign-off command failed on the mutant score, so the block is not signed off:
+Neither level is signed off. The whole sign-off of release 1.1's layout passed, and that of the ECO layout of
+revision 2 ended OPEN; every one of the project's own checks passed on both. Open:
 
-- mutants: the sign-off's proof that survivor 22 changes no output decides it only in some runs. With it the
-  draw counts 26 of 30 caught and the check passes (whole sign-off of 94a6e94); without it, 25 of 30 against 26
-  (the release run). One more survivor is caught by the bench in a four-state simulator and survives only
-  because the sign-off's bench simulator folds an out-of-range write; the other three change no port in any
-  cycle.
+- mutants, at both levels: the sign-off's proof that one survivor of the guided filter changes no output decides
+  it only in some runs. With it the draw counts 26 of 30 caught and the check passes (whole sign-off of 94a6e94);
+  without it, 25 of 30 against 26. One more survivor is caught by the bench in a four-state simulator and
+  survives only because the sign-off's bench simulator folds an out-of-range write; the other three change no
+  port in any cycle.
+- ECO 1's goal on rerouted nets: 406 against its plan's 400. This is a figure of the ECO, with no effect at the
+  block's boundary.
 
 The clock skew of 0.593 ns and the register clock-pin slew of 149.3 ps at the typical corner leave 7 ps and
-0.7 ps to their limits.
+0.7 ps to their limits, at both levels. In revision 2 the path from the register port's held address to the
+dropped-frame counter leaves 74 ps of setup at the slow corner.
