@@ -111,6 +111,14 @@ picture: $(FINAL_DEF)
 	  > $(LAYOUT_DIR)/logs/picture_final.log 2>&1
 	convert $(LAYOUT_DIR)/$(LAYOUT_TOP).png -colors 64 runs/layout.png
 
+# The aging and clock-net reports of the ECO 1 layout, on its sign-off's parasitics
+.PHONY: eco-reports
+eco-reports:
+	$(MAKE) reports AGING_OUT=build/checks_eco1/aging_report AGING_REPORT=runs/eco1_aging_slack.txt \
+	  CLOCK_NETS_OUT=build/checks_eco1/clock_nets_report CLOCK_NETS_REPORT=runs/eco1_clock_nets.txt \
+	  CHECK_DEF=$(ECO_LAYOUT_DIR)/$(LAYOUT_TOP).def CHECK_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics \
+	  LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_FINAL_STAGE=$(ECO_FINAL_STAGE)
+
 # Picture of the ECO 1 region, new cells highlighted, reduced to 64 colours
 .PHONY: eco-picture
 eco-picture: $(ECO_LAYOUT_DIR)/$(ECO_FINAL_STAGE).odb
