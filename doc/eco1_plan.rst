@@ -94,8 +94,10 @@ the read data registers at (2,100, 1,840). Each new cell starts at the mean posi
 connects to, found in a few rounds so that new cells pull on each other; nets of more than 16 pins (reset, scan
 enable) pull on nothing. The new flops are then moved beside the sinks of the clock leaf that they join, and the
 other new cells follow them in a second set of rounds. Legalization puts the new cells into free sites with every
-unchanged cell fixed, so none moves, and with placement blockages over the clock nets' met1 and met2 wires, since
-those wires are held in routing and would shut in a pin below them. Fill cells are taken out before and put back
+unchanged cell fixed, so none moves, and with placement blockages over the clock nets' met1 and met2 wires within
+150 um of the new cells, since those wires are held in routing and would shut in a pin below them. Blocking the
+sites under every signal wire's met1 as well pushed new cells 100 to 300 um from their places, so signal wires are
+handled in routing instead. Fill cells are taken out before and put back
 after, by the same rule, so only the gaps that new cells use change. ``runs/eco1_region.png`` shows the
 region.
 
@@ -108,12 +110,16 @@ about 0.2 ns later than the sign-off's extraction throughout):
 
 * candidates are the ``pix_clk`` leaf nets with a clock buffer as driver within 120 um of the new flops' mean
   position;
-* a leaf must have room for eight more sinks by its buffer's drive: 12 sinks on clkbuf_4, 16 on clkbuf_8 and
-  20 on clkbuf_16. The tree's own leaves reach 130 to 140 ps of clock-pin slew at the typical corner with 15 or
-  16 sinks in one cluster, against the limit of 150 ps, and the new flops add a second cluster;
-* of the rest, the leaf whose latest sink arrival is nearest to the mean arrival at the flops that feed the
-  counter (the error flops) is taken, so that the counter's paths from those flops keep the skew that they
-  would have between neighbours.
+* a leaf has room by its buffer's drive: at most 8 sinks on clkbuf_4, 16 on clkbuf_8 and 20 on clkbuf_16. The
+  tree's own leaves reach 130 to 140 ps of clock-pin slew at the typical corner with 15 or 16 compact sinks on
+  clkbuf_8 and up to 125 ps with 8 on clkbuf_4, against the limit of 150 ps, and the new flops add a second
+  cluster to each leaf they join;
+* the leaves are taken in order of how near their latest sink's arrival is to the mean arrival at the flops that
+  feed the counter (the error flops), so that the counter's paths from those flops keep the skew that they would
+  have between neighbours, each up to its room and only for a group of at least four new flops.
+
+In the ECO layout ``clock_leaf_213_out`` and ``clock_leaf_217_out`` (clkbuf_4, 4 sinks each) take four flops
+each.
 
 The leaves near the counter, as measured on release 1.1 (slow corner, extracted, arrival of the latest sink):
 
@@ -150,9 +156,9 @@ Routing
 
 Only nets whose pins changed lose their wires: the new nets, the nets that gain or lose a pin, and the nets of
 the removed cells. In a session of its own, every other net is held as fixed shapes, and the trunk's met4 and met5
-shapes are held one spacing wider so that new wires keep its double spacing. Signal nets whose wire on the lower
-layers runs within 0.5 um of a new cell's pin are left free to move aside, but no clock net except the leaf buffers'
-own nets. The router then makes new global routes and routes the free nets on met1 to met4, with the frozen flow's
+shapes are held one spacing wider so that new wires keep its double spacing. Signal nets with li1 or met1 wire over a new cell's pin
+are left free to move aside (159 nets, of which the router moved 61), and no clock net but the leaves that take
+the new flops. The router then makes new global routes and routes the free nets on met1 to met4, with the frozen flow's
 antenna handling (diodes by the pins that a first route leaves over the ratio). Their wires are spliced into the
 edit stage's DEF, fill goes back in, and the result is the ECO layout. The clock nets above the leaves and met5
 therefore come out unchanged: the ECO's ``[frozen]`` table holds met5 and the clock tree, and ``clock_nets`` runs
