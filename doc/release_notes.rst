@@ -16,7 +16,14 @@ counter's flops hang on two existing leaf buffers and join scan chain 3, which g
 
 The whole sign-off of the ECO layout (commit a56e5ce, ``runs/eco1.rst``) ended SIGNOFF OPEN, open only on the
 mutant tool row, as at release 1.1, and on the plan's goal of 400 rerouted nets (406), and every one of the
-project's own checks passed on it. The release runs are in ``runs/release_1_2.rst``.
+project's own checks passed on it. ``make signoff`` on a clean clone rebuilt release 1.1's database unchanged and
+the same ECO layout, and ended OPEN at both levels with every own check passing. The release runs printed
+(``runs/release_1_2.rst``)::
+
+   SIGNOFF FAIL kiowa_rgbir (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL kiowa_rgbir_eco1 (not signed off): 29 passed; failed: mutants, goals; not applicable: rebuilt, levels, faults
+
+The block is therefore **not signed off** at release.
 
 .. list-table::
    :header-rows: 1

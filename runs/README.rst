@@ -198,3 +198,13 @@ unless a row says otherwise; figures that depend on the SRAMs rest on their typi
      - 0
      - 49.4%
      - eco1
+   * - release 1.2 from a clean clone
+     - 19339bb
+     - make signoff: frozen OPEN (mutants), ECO OPEN (goals); own checks: all pass at both levels; signoff --release: FAIL at both levels
+     - +0.610 / +0.074
+     - 0
+     - +0.097 at ff
+     - 0
+     - 0
+     - 49.4%
+     - release_1_2
