@@ -298,7 +298,7 @@ the run table.
        scan description and the unchanged LEF.
      - medium
      - Each has its place: ``make ci`` runs the ECO bench and mutants, ``make signoff`` both levels, ``make
-       eco-handoff`` the ECO views with the LEF compared.
+       handoff`` the hand-off set of revision 2 with its LEF compared with release 1.1's.
      - The run table, the integration notes and the release notes of 1.2.
    * - E12
      - The nearest chain flop could be a ``cfg_clk`` flop, and one chain grows by eight.
