@@ -14,7 +14,7 @@ ECO_CHECK_DIR ?= build/checks_eco1
 ECO_HOOKS ?= tools/eco_hooks.tcl
 export ECO_HOOKS
 
-.PHONY: eco-synth eco-patch eco-layout eco-gds eco-views eco-bench eco-signoff eco-checks eco-checks-clock eco-handoff
+.PHONY: eco-synth eco-patch eco-layout eco-gds eco-views eco-bench eco-signoff eco-checks eco-checks-clock
 
 # Synthesis of the patched copies with the frozen script
 eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
