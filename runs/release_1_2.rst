@@ -81,3 +81,6 @@ configuration are those of 19339bb), with an empty HOME, beside the two sign-off
 12 seconds. Its ECO part applied the patches, ran the patched bench (16 of 16), coverage (100% and 100%) and
 mutants (OPEN, 25 of 30 under the tool row), synthesized the patched RTL and ran the early sign-off on it (SIGNOFF
 PARTIAL, every check run passing).
+
+``.ci/run`` again on a clean clone of c7f46fb, with nothing else running: exit 0 in 9 minutes 26 seconds. In that
+run the frozen level's mutant check ended OPEN (25 of 30) and the ECO's passed (26 of 30).
