@@ -613,3 +613,9 @@ proc route_with_pin_diodes {stage} {
   }
   error "$stage: antenna violations left after $::route_diode_tries tries"
 }
+
+# A derived level's own settings, read last so that they take the place of the values above. The frozen
+# level names none (LAYOUT_LEVEL_SETTINGS unset or empty) and reads this file alone.
+if {[info exists ::env(LAYOUT_LEVEL_SETTINGS)] && $::env(LAYOUT_LEVEL_SETTINGS) ne ""} {
+  source $::env(LAYOUT_LEVEL_SETTINGS)
+}

@@ -118,7 +118,11 @@ check macro_pin_edges $faced "control and data pins face strips and channels"
 check macro_top_grid $gridded "top edges $macro_top_offset um above a multiple of $macro_top_grid um"
 check macro_inside $inside "within the core"
 
-# Pairs of an MX macro below an R0 macro across one channel
+# Pairs of an MX macro below an R0 macro across one channel. A derived level may set its own count and channel
+# bounds; the frozen level's are four pairs across 100 to 200 um.
+if {![info exists floorplan_pairs]} { set floorplan_pairs 4 }
+if {![info exists pair_channel_range]} { set pair_channel_range {100 200} }
+lassign $pair_channel_range channel_low channel_high
 set paired 1
 set pairs 0
 foreach lower $srams {
@@ -130,7 +134,7 @@ foreach lower $srams {
   foreach upper $srams {
     set above [$upper getBBox]
     set channel [microns [expr {[$above yMin] - [$box yMax]}]]
-    if {[$upper getOrient] eq "R0" && [$above xMin] == [$box xMin] && $channel >= 100 && $channel <= 200} {
+    if {[$upper getOrient] eq "R0" && [$above xMin] == [$box xMin] && $channel >= $channel_low && $channel <= $channel_high} {
       set partner 1
     }
   }
@@ -141,7 +145,7 @@ foreach lower $srams {
     lappend details "[$lower getName] has no R0 partner above"
   }
 }
-check macro_pairs [expr {$paired && $pairs == 4}] "$pairs pairs, each MX macro below an R0 macro across a channel"
+check macro_pairs [expr {$paired && $pairs == $floorplan_pairs}] "$pairs pairs, each MX macro below an R0 macro across a channel"
 
 # Columns flush with the core's south and north edges
 set flush 1
