@@ -9,10 +9,16 @@ LAYOUT_KIT ?= build/kit
 LAYOUT_CPUS ?= 0-3
 LAYOUT_THREADS ?= 4
 
+# A derived level names its own settings file, read after flow/settings.tcl, and a folder whose stage scripts
+# take the place of those of the same name under flow/. The frozen level names neither.
+LAYOUT_LEVEL_SETTINGS ?=
+LAYOUT_LEVEL_SCRIPTS ?=
+stage_script = $(firstword $(if $(LAYOUT_LEVEL_SCRIPTS),$(wildcard $(LAYOUT_LEVEL_SCRIPTS)/$(1).tcl)) flow/$(1).tcl)
+
 # Stages read the previous stage's database; settings come from flow/settings.tcl and these
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_KIT
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_KIT LAYOUT_LEVEL_SETTINGS
 LAYOUT_RUN = taskset -c $(LAYOUT_CPUS) $(LAYPNR) -exit
-LAYOUT_INPUTS := flow/settings.tcl $(LAYOUT_SDC) $(wildcard constraints/*.tcl)
+LAYOUT_INPUTS := flow/settings.tcl $(LAYOUT_LEVEL_SETTINGS) $(LAYOUT_SDC) $(wildcard constraints/*.tcl)
 LAYOUT_INPUT_STAMPS := $(call stamp,$(LAYOUT_INPUTS))
 
 .PHONY: layout layout-place layout-check layout-clock layout-picture layout-clean
@@ -46,10 +52,11 @@ $(LAYOUT_DIR)/5_scan_stitch.odb: $(LAYOUT_DIR)/4_place.odb
 $(LAYOUT_DIR)/6_detail_place.odb: $(LAYOUT_DIR)/5_scan_stitch.odb
 $(LAYOUT_DIR)/7_trial_cts.odb: $(LAYOUT_DIR)/6_detail_place.odb
 
-$(LAYOUT_DIR)/%.odb: $(STAMP_DIR)/flow/%.tcl.sha256 $(LAYOUT_INPUT_STAMPS)
+.SECONDEXPANSION:
+$(LAYOUT_DIR)/%.odb: $$(call stamp,$$(call stage_script,$$*)) $(LAYOUT_INPUT_STAMPS)
 	@mkdir -p $(LAYOUT_DIR)/logs
-	$(LAYOUT_RUN) flow/$*.tcl > $(LAYOUT_DIR)/logs/$*.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/$*.log; exit 1)
-	@grep -E 'worst slack|tns|scan flops|chain [0-9]|clock gates|^(die|synthesized|strips)' \
+	$(LAYOUT_RUN) $(call stage_script,$*) > $(LAYOUT_DIR)/logs/$*.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/$*.log; exit 1)
+	@grep -E 'worst slack|tns|scan flops|chain [0-9]|clock gates|^(die|synthesized|strips|channels)' \
 		$(LAYOUT_DIR)/logs/$*.log || true
 
 layout-clean:
