@@ -17,6 +17,7 @@ ECO_CONFIG := signoff/kiowa_rgbir_eco1.toml
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_BASE_FILES := $(wildcard rtl/*.sv tb/*.sv model/*.py) tests/cases/gen_cases.py
 include tools/eco.mk
+include tools/compact.mk
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/patched.txt
