@@ -178,6 +178,11 @@ place_sram [lindex $guided_filter 3] $column_c $north_y R0
 puts [format "channels: columns A and B paired %.2f um, column C paired %.2f um, single %.2f and %.2f um" \
   [expr {$pair_upper_y - $south_top}] $facing_channel [expr {$c2_y - $c1_y - $sram_height}] $top_channel]
 
+# Column C's paired channel holds the capture flops and write drivers of two macros, and its west mouth carries
+# their 132 data nets into strip BC. A partial blockage keeps the guided filter's other logic in the strip.
+create_blockage -region [list $column_c [expr {$south_top + $macro_halo}] [expr {$column_c + $sram_width}] \
+  [expr {$c1_y - $macro_halo}]] -max_density $paired_channel_density
+
 foreach inst [concat $line_buffer $guided_filter] {
   set box [$inst getBBox]
   puts [format "%-45s %-4s %8.2f %8.2f top %8.2f" [$inst getName] [$inst getOrient] \

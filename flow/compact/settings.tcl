@@ -21,6 +21,11 @@ set pair_channel 150.0
 set macro_spacing_min 59.5
 set facing_channel_min 66.0
 
+# The first trial filled column C's paired channel to 60% with the guided filter's logic, whose wires met the
+# data nets at the channel's west mouth (560 of 695 overflow on the global route). Its rows take at most this
+# density, about three times what the 64 capture flops and their drivers need.
+set paired_channel_density 30
+
 # Floorplan check: three pairs (columns A, B and C), each MX macro below its R0 partner across a channel
 # between these bounds
 set floorplan_pairs 3
