@@ -14,9 +14,13 @@ COMPACT_LEVEL = LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) LAYOUT_NETLIST=$(ECO_SYNTH_DIR)
 	LAYOUT_LEVEL_SETTINGS=flow/compact/settings.tcl LAYOUT_LEVEL_SCRIPTS=flow/compact LAYOUT_CPUS=$(COMPACT_CPUS) \
 	VIEWS_DIR=$(COMPACT_VIEWS_DIR) CHECK_SPEF_DIR=$(COMPACT_SIGNOFF_DIR)/parasitics
 
-.PHONY: compact-place compact-trial compact-route compact-gds compact-views compact-early compact-equivalence \
+.PHONY: compact-lock compact-place compact-trial compact-route compact-gds compact-views compact-early compact-equivalence \
 	compact-signoff compact-checks compact-checks-clock compact-check-floorplan compact-picture compact-reports \
 	compact-handoff
+
+# The derivative's locked limits and pending rows against the lock
+compact-lock:
+	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock -j 1 --out build/signoff/compact_lock
 
 # Through detailed placement, held to the floorplan and scan targets at 60% and 1.6:1
 compact-place: eco-synth
