@@ -45,6 +45,9 @@ help:
 	@echo "make eco-sources the ECO 1 copies of the RTL, bench and cases, patched by eco/*.patch"
 	@echo "make eco-layout  ECO 1 on the routed database of release 1.1, into build/eco1/layout"
 	@echo "make handoff-1.1 the hand-off set of the frozen layout of release 1.1 in build/handoff_1_1"
+	@echo "make compact-trial  the compact derivative through global route, into build/compact/layout"
+	@echo "make compact-signoff  the compact derivative to GDS and views, its whole sign-off and own checks"
+	@echo "make compact-handoff  the compact derivative's hand-off set in build/handoff_compact"
 
 # Reference model self-test and the floating-point study of the filter
 model-check:
@@ -86,13 +89,16 @@ $(LAYOUT_DIR)/6_detail_place.def: $(LAYOUT_DIR)/6_detail_place.odb
 eco-early: $(ECO_SYNTH_DIR)/$(TOP).v
 	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_SYNTH_DIR)/$(TOP).v -j $(SIGNOFF_CORES) --out build/signoff/eco1_early
 
-# Every check that runs on a landing, for the frozen level and then for ECO 1
-ci: model-check cases-check kit bench synth equivalence layout-place equivalence-placed early eco-bench eco-early
+# Every check that runs on a landing, for the frozen level, then ECO 1, then the compact derivative (its lock, its
+# flow through placement with the floorplan check, the early sign-off on that placement and the equivalence of its
+# placed netlist with revision 2's RTL). Revision 2's bench and mutants run once, for both levels that share them.
+ci: model-check cases-check kit bench synth equivalence layout-place equivalence-placed early eco-bench eco-early \
+	compact-lock compact-place compact-early compact-equivalence
 
-# Everything from a clean checkout to GDS and the hand-off views, for the frozen level and then for ECO 1 on its
-# database, with the whole sign-off and the project's own checks of each level in turn. The checks run even when
-# a sign-off fails, and any failure fails the target.
-signoff: kit synth layout-place layout-gds views eco-sources eco-views
+# Everything from a clean checkout to GDS and the hand-off views, for the frozen level, for ECO 1 on its database
+# and for the compact derivative, with the whole sign-off and the project's own checks of each level in turn. The
+# checks run even when a sign-off fails, and any failure fails the target.
+signoff: kit synth layout-place layout-gds views eco-sources eco-views compact-place compact-views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/kiowa_rgbir || status=1; \
 	scripts/checks/run_all.sh || status=1; \
@@ -100,6 +106,7 @@ signoff: kit synth layout-place layout-gds views eco-sources eco-views
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-checks-clock || status=1; \
+	$(MAKE) compact-signoff || status=1; \
 	exit $$status
 
 clean:

@@ -6,8 +6,9 @@ RTL change, as described in the ECO 1 plan, section The change) laid out again o
 utilization at 1.6:1, against release 1.1's 46%. The function, ports, clocks, modes, corners, derates,
 uncertainty, transition limits, port budgets, clock limits, routing layers, pin sides, IR budget, scan chains,
 throughput and latency are the specification's, unchanged. What changes is the outline, the place of the macros,
-the length of the clock trunk and the number of supply straps. This page is written before the first layout of the
-derivative; the figures marked *planned* are computed from the synthesized netlist and the macro view, and the
+the length of the clock trunk and the number of supply straps. This page was written before the first layout of the
+derivative and corrected after its review (design review, section Compact derivative) and its trial at global
+route; the figures marked *planned* are computed from the synthesized netlist and the macro view, and the
 layout's own figures are in the run records.
 
 The flow is the frozen level's: the same stage scripts and settings, with the derivative's own settings file read
@@ -198,43 +199,52 @@ Floorplan).
      - Tracks (met3 + met1)
      - Rows between the halos
    * - line-buffer pairs (columns A, B)
-     - 149.26
+     - 149.18
      - about 98
      - 219 + 117
-     - 40 rows (109 um)
+     - 39 rows
    * - above line buffers 1 and 4 (gap to the north macro)
      - 452.86
      - port 1 of one macro, data of the north macro
      - wide
      - open rows, logic of the strips
    * - guided filters 0 and 1 (paired)
-     - 66.46
+     - 66.38
      - 132
      - 97 + 117
-     - 9 rows (26.5 um)
+     - 9 rows
    * - guided filters 1 and 2 (single)
      - 59.56
      - 66
      - 87 + 117
-     - 7 rows (19.6 um)
+     - 6 rows
    * - guided filters 2 and 3 (single)
      - 59.56
      - 66
      - 87 + 117
-     - 7 rows (19.6 um)
+     - 6 rows
 
 Four SRAMs in column C give four data edges and three channels, so one channel must take two data edges: the MX
 macro at the south edge faces the R0 macro above it. The other two R0 macros each face the port-1 edge of the macro
-below. On the 6.9 um top-edge grid a channel between stacked macros is 59.56, 66.46 or 73.36 um. The paired channel
-needs 132 tracks along it, which 66.46 um gives at about 62% of the met3 and met1 tracks; a single channel needs 66,
-which 59.56 um gives at about 32%. The single channels are therefore 59.56 um, which is 0.44 um under the
-specification's 60 um spacing (section Floorplan). That figure was a rounded floor for a paired channel, not a need
-of the pins; the derivative's spacing floor is 59.5 um, and the floorplan check holds it. The line-buffer pairs keep
-release 1.1's channel of about 150 um, with 40 rows for the pack registers and capture flops of two macros.
+below. On the 6.9 um top-edge grid a channel between stacked macros is 59.56, 66.46 or 73.36 um (less 0.08 um
+above a south macro, whose top edge stands 0.08 um above the grid). The paired channel needs 132 tracks along
+it, which 66.38 um gives at about 62% of the met3 and met1 tracks; a single channel needs 66, which 59.56 um gives
+at about 32%. The single channels are therefore 59.56 um, 0.44 um under the specification's 60 um spacing
+(section Floorplan). On release 1.1 that 60 um was the gap between column C's two pairs, whose facing edges hold
+only port 1's ties, not a need of data pins; the derivative's spacing floor is 59.5 um, and its floorplan check
+holds it. The line-buffer pairs keep
+release 1.1's channel of about 150 um, with 39 rows for the pack registers and capture flops of two macros.
 
 Halos are 20 um around every macro, as on release 1.1, with the rows cut around them. The southwest corner stays
-free of macros for 200 um each way (the west strip), which holds the clock root and the first trunk repeater at the
-pin; release 1.1 kept about 250 um. Channels that fill with unrelated logic get soft blockages, as on release 1.1.
+free of macros for 200 um each way (the west strip), which holds the clock root at the pin; release 1.1 kept about
+250 um. Channels that fill with unrelated logic get blockages. The trial at global route found column C's paired
+channel filled to 60% with the guided filter's logic, whose wires met the 132 data nets at the channel's west
+mouth, so its rows take a partial blockage of 30% density through global placement (run records, compact
+derivative trial).
+
+The single channels' 59.56 um is under the 60 um spacing of release 1.1's floorplan. An outline of 686 rows would
+keep 66.46 um in every channel of column C at the same die, but at 1.573:1, 1.7% from the outline's 1.6:1, for
+room that the single channels do not need; the plan keeps 1.597:1 and its own floor of 59.5 um.
 
 Pins
 ----
@@ -263,8 +273,9 @@ pitches are kept; the change is in the sources and the length.
 
 - Straps: 1,852 um of core height at 60 um give 31 met5 straps per net (release 1.1: 35), so 62 supply pins per
   net (124 in all) as sign-off feed points, each 10 um long.
-- Current: about 158 mW at the typical corner (ECO 1 layout's estimate, of it 102.4 mW from the SRAMs counted at
-  8 mW each and their leakage), about 88 mA, the same as on release 1.1, since the function is the same.
+- Current: about 158 mW at the typical corner (the ECO 1 layout's estimate, of it 102.4 mW for the SRAMs: the 8 mW
+  each that the requirements count, and their share of the estimate's switching), about 88 mA, the same as on
+  release 1.1, since the function is the same.
 - Drop: along a met5 strap fed from both ends the mid-die drop scales as I L / N. L falls from 3.42 to 3.00 mm and
   N from 35 to 31, so the met5 share changes by (3.00 / 3.42) x (35 / 31) = 0.99. Release 1.1's drop was 0.61%
   (estimate, from the SRAMs' typical-only model), so the derivative's should be about 0.6% against 2%. Power per
@@ -281,9 +292,14 @@ hubs stand a tenth of the way from the middle of the leaf drivers toward the pin
 about 1,540 um east and 960 um north of the pin, a trunk of about 2,475 um; on the derivative it is about
 1,330 um east and 840 um north, about 2,160 um.
 
-A clkinv_16 keeps its output within the clock slew limit up to about 1,500 um of routed clock wire, so the root and
-the trunk repeater still share the trunk (about 1,080 um each, against 1,240 um on release 1.1); one level cannot
-drive it. Six levels remain, which keeps the polarity: dropping a level would need two.
+A clkinv_16 keeps its output within the clock slew limit at the slow corner up to about 1,500 um of routed clock
+wire, so the root at the pin and the trunk repeater along the trunk still share it (about 1,080 um each, against
+1,240 um on release 1.1); one level cannot drive it. Six levels remain, which keeps the polarity: dropping a level
+would need two. The hub point is the tree script's target and may fall on a macro, as it did on release 1.1; the
+cells are legalized to the nearest free rows.
+
+The delays below are extracted at ss, 1.60 V, 100 C with the aged late derate, as the clock report computes them
+from the sign-off's parasitics.
 
 .. list-table:: pix_clk tree top levels (planned, extracted delays scaled from release 1.1)
    :header-rows: 1

@@ -334,3 +334,128 @@ the run table.
        rule. The specification leaves such a row's samples open where the filter window reaches past the cut.
      - ``make formal-mutants``: the stream input's row stream proven by k-induction for every input, and both
        mutants proven equal with the stream input in front of the line buffer and every input free.
+
+Compact derivative
+------------------
+
+The compact derivative plan was reviewed before the derivative's first layout by a reader who had only the
+requirements, the description of the derivative (its function, outline and what stays the specification's) and
+the plan, and who worked the macro and channel fit, the read half cycle, the clock arrival, IR drop, scan, and the
+pin and keep-out rules through it. D1 to D13 are that review's findings. Runs of the derivative are named in the
+run table and its records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - Column C's two single channels are 59.56 um, under the 60 um floor of the specification's floorplan
+       (section Floorplan). A 686-row outline (2,935.7 x 1,865.9 um, 1.573:1, the same 5.670 mm² die) keeps
+       66.46 um in every channel of column C.
+     - high
+     - Kept: 681 rows at 1.597:1. The derivative's outline is fixed at 1.6:1, and its floorplan is designed again,
+       with channels derived from the nets that cross them: 66 nets along a single channel take 33% of its
+       87 met3 and 117 met1 tracks, and the 686-row outline would move the ratio 1.7% from 1.6:1 to give those
+       channels room they do not use. The plan states the 59.5 um floor as the derivative's own and says why
+       (Channels); the frozen level keeps 60 um.
+     - Floorplan check (``macro_spacing``, 59.6 um, and ``outline``, 1.597:1); trial 2's congestion map, with no
+       over-full routing cell in either single channel (runs/compact_trial.rst); detailed route without
+       violations; sign-off ``drc``.
+   * - D2
+     - The read half cycle rests on the SRAM's typical-only view, and nothing keeps the capture flops under their
+       pins; ``dout0`` may drive only 27.6 fF.
+     - high
+     - The kit has no slow view of the SRAM. As at the other levels, the sign-off times it with its typical view
+       and the wider derate of the specification's constraints (1.144 late, 0.90 early), and every figure through
+       an SRAM is marked as an estimate. No scaled view is made up. The capture flops are the RTL's read-data
+       registers, which timing-driven placement keeps beside their pins; the load on each ``dout0`` pin is checked.
+     - Trial paths: read half cycle +3.80 to +4.76 ns per SRAM on placement parasitics (estimate,
+       runs/compact_trial.rst); sign-off ``slack`` and ``electrical`` (capacitance on ``dout0``) on the routed
+       layout.
+   * - D3
+     - Release 1.1 kept 0.7 ps of clock-pin slew margin at tt; at ss the same tree would be 0.56 to 0.64 ns,
+       over the 0.4 ns limit.
+     - high
+     - None needed: the 0.7 ps is the margin to the specification's 150 ps limit on register clock pins at the
+       typical corner, not to 0.4 ns. The 0.4 ns clock slew limit is held at every pin of the tree at every
+       corner and mode, at ss too, by the own check; the tree's cells are sized at ss (clkinv_16 up to 0.33 pF).
+     - Own check ``clock_slew`` on the derivative's layout (every corner and mode); sign-off ``clocks``
+       (register clock-pin slew at tt).
+   * - D4
+     - The plan gives no corner or derate for the 3.23 ns insertion; with 4% aging and 5% OCV on underated ss
+       figures it would be 3.53 ns.
+     - high
+     - The plan's delays are release 1.1's extracted figures at ss, 1.60 V, 100 C with the aged late derate, as
+       the clock report computes them, and now says so (Clock plan).
+     - Own clock report (``make compact-checks-clock``) on the sign-off's ss parasitics; sign-off ``clocks``.
+   * - D5
+     - The plan's ranges give 0.66 ns of unbalanced spread, and nothing shows the trim recovers 60 ps or more.
+     - high
+     - The trim on the global routes is the specification's and runs unchanged; the derivative's spread is
+       measured, not assumed. On trial 2's placement parasitics the skew was 0.442 ns (estimate); the final figure
+       is the extracted one.
+     - runs/compact_trial.rst (0.442 ns, placement estimate); own clock report and sign-off ``clocks`` on the
+       routed layout.
+   * - D6
+     - Column C's paired channel has about 98 met3 tracks for 132 nets and relies on met1 over the halos; pin
+       access along the data edges is not planned.
+     - medium
+     - Trial 1 found the channel over-full at its west mouth (560 of 695 missing tracks), with the guided filter's
+       logic packed into its rows; a partial blockage of 30% during global placement cleared it (trial 2, 186
+       missing tracks in all, none there). The router reached every macro pin.
+     - runs/compact_trial.rst (both congestion maps); detailed route without violations; sign-off ``drc`` and
+       ``lvs``.
+   * - D7
+     - The SRAM view limits ``addr0`` and ``wmask0`` to a 0.04 ns transition, which a shared address net cannot
+       meet, and ``din0`` to the default 0.5 ns.
+     - medium
+     - As at the other levels: the 0.04 ns limit is listed in the sign-off configuration under its macro pins with
+       the reason, and the SDC holds those pins to 0.75 ns (requirements, timing budget). The other pins keep the
+       view's limits.
+     - Sign-off ``electrical`` and ``sdc``.
+   * - D8
+     - The hub point, a tenth of the way from the leaf drivers' middle toward the pin, falls inside line buffer 4.
+     - medium
+     - The point is the tree script's target; its cells are legalized to the nearest free rows, as on release 1.1,
+       whose point also fell in a line-buffer SRAM. The routed trunk and the delays of each level are measured.
+     - Own clock report (delay of each level) and own ``clock_nets`` check (layers and width of every net above
+       the leaves).
+   * - D9
+     - The ``pix_clk`` pin on met2 puts the port's net below met4.
+     - medium
+     - None needed: the pin's net climbs to met4 within the flow's 8 um allowance for pin access, as on release
+       1.1, and the clock-net check counts any longer stretch below met4.
+     - Own ``clock_nets`` check; sign-off ``routing``.
+   * - D10
+     - The IR scaling covers only met5; the rails and met4 straps under the denser strips see about 1.6 times the
+       current density. The plan calls 22.4 mW of SRAM power leakage.
+     - low
+     - Even at 1.6 times release 1.1's whole drop the estimate is 1.0% against 2%. The plan's power wording is
+       corrected: the 102.4 mW is the SRAMs' 8 mW each as the requirements count it, and the rest is their share
+       of the estimate, not leakage.
+     - Sign-off ``ir`` (estimate, from the SRAMs' typical-only model).
+   * - D11
+     - Shift-mode hold between flops on different leaves is not planned; chain ends over the columns lie far from
+       the south-edge pins; the configuration chain runs from the register port to the south edge.
+     - low
+     - The flow's repairs time scan enable free, so every shift path gets hold repair, as at the other levels; the
+       scan ports take the shift budgets of the constraints.
+     - Own ``scan_shift`` flush through all eight chains; sign-off ``slack`` in the shift mode.
+   * - D12
+     - The plan puts the first trunk repeater at the pin in one place and 1,080 um along the trunk in another. The
+       south MX macros' port-1 ties (``addr1`` and ``clk1``) face the core's south edge.
+     - low
+     - The plan now says the root is at the pin and the repeater along the trunk. The port-1 pins are tied by tie
+       cells that the router reaches from the rows beside the macro, through the 19 um die margin if needed.
+     - Detailed route without violations; sign-off ``lvs`` and ``drc``.
+   * - D13
+     - Figures: the paired channel is 66.38 um and the line-buffer channel 149.18 um (the south tops stand 0.08 um
+       above the grid); the single channels hold 6 rows, the paired 9 and the line-buffer pair 39.
+     - low
+     - Corrected in the plan.
+     - Floorplan log of the derivative (macro places).
