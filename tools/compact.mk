@@ -79,6 +79,7 @@ compact-checks-clock:
 compact-check-floorplan:
 	@mkdir -p $(COMPACT_CHECK_DIR)
 	LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) LAYOUT_LEVEL_SETTINGS=flow/compact/settings.tcl CHECK_STAGE=$(LAYOUT_FINAL_STAGE) \
+	  CHECK_SYNTH_CELL_AREA=$$(sed -n 's/^synthesized cells \([0-9.]*\) um2.*/\1/p' $(COMPACT_LAYOUT_DIR)/logs/1_floorplan.log) \
 	  taskset -c $(COMPACT_CPUS) $(LAYPNR) -exit scripts/check_floorplan.tcl > $(COMPACT_CHECK_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|     )|floorplan check' $(COMPACT_CHECK_DIR)/check_floorplan.log; exit $$status
 
