@@ -56,11 +56,18 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {$core_width * $core_height}]
+# The floorplan stage records the synthesized area in its database. A final database written from DEF has lost
+# it, so a derived level's final check may pass the figure that the floorplan stage printed (CHECK_SYNTH_CELL_AREA).
 set synthesized [odb::dbDoubleProperty_find $block synth_cell_area]
+if {$synthesized ne "NULL"} {
+  set synthesized [$synthesized getValue]
+} elseif {[info exists ::env(CHECK_SYNTH_CELL_AREA)] && [string is double -strict $::env(CHECK_SYNTH_CELL_AREA)]} {
+  set synthesized $::env(CHECK_SYNTH_CELL_AREA)
+}
 if {$synthesized eq "NULL"} {
   check utilization 0 "no synthesized cell area recorded by the floorplan"
 } else {
-  set start [expr {([$synthesized getValue] + $macro_area) / $core_area}]
+  set start [expr {($synthesized + $macro_area) / $core_area}]
   check utilization [expr {abs($start - $utilization) <= 0.01}] \
     [format "%.1f%% from the synthesized netlist, %.1f%% placed with taps, scan and buffers" \
       [expr {100 * $start}] [expr {100 * ($cell_area + $macro_area) / $core_area}]]

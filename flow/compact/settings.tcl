@@ -33,3 +33,29 @@ set pair_channel_range {59.5 200.0}
 
 # The die may not pass the derivative's outline goal
 set die_area_max 5700000.0
+
+# Clock ECO after detailed routing (flow/compact/10_detail_route.tcl). On the first routed layout the trim on the
+# global routes had weakened drivers whose branches came out the latest once routed (a clkinv_8 tap on the way to
+# the latest sink, 3.123 ns against the earliest 2.506 ns, skew 0.617 ns), and one weakened tap net reached
+# 0.436 ns of slew at the slow corner. With those parasitics, giving the 41 weakened drivers above the leaves their
+# clkinv_16 back brought the latest sink to 3.084 ns and the worst tap slew to 0.335 ns. Taking the trim off above
+# the leaves instead (a full route) left 0.673 ns of skew, since the trim holds the early branches back. The ECO
+# keeps the trim and gives the cell back to every weakened driver on the way to a sink later than the earliest
+# plus clock_eco_skew, and to a weakened driver above the leaves whose slew passes clock_eco_slew, on parasitics
+# extracted before the widening passes, which the sign-off's extraction has put 0.03 ns wider in skew.
+set clock_eco_skew 0.50
+set clock_eco_slew 0.36
+set clock_eco_rounds 4
+# With the late side restored, the second route's sign-off parasitics still gave 0.614 ns of skew: the earliest
+# sinks were SRAM clock pins (2.546 ns) on branches that the trim had not held back. The ECO's early side weakens
+# a driver whose every sink is more than clock_eco_early ahead of the latest and one of them ahead of the latest
+# by more than clock_eco_skew_goal, keeping the trim's slew limits and a guard of clock_eco_guard to the latest.
+set clock_eco_early 0.25
+set clock_eco_skew_goal 0.52
+set clock_eco_guard 0.12
+# The third route left 0.619 ns, set by one pin: line buffer 2's SRAM clock, alone on a clkbuf_16 leaf driver,
+# 0.14 ns ahead of the next sink. With the same parasitics a clkbuf_4 there gave 0.589 ns and a clock delay
+# buffer 0.583 ns, the SRAM's capture flops then being the earliest. Such a lone SRAM clock pin takes the first of
+# these cells that brings it to the skew goal within the leaf slew limit.
+set clock_sram_delay_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2}

@@ -1,0 +1,272 @@
+# Detailed route as the frozen level's stage, then a clock ECO on the routed wires. The trim on the global routes
+# (stage 9_global_route) weakens drivers of early branches; on the derivative's first routed layout some of those
+# branches came out the latest, and one weakened tap net passed the clock slew limit. Here, on parasitics extracted
+# from the routed wires, every weakened driver on the way to a sink later than the earliest sink plus the skew
+# target gets its cell back, and so does a weakened driver above the leaves whose output slew passes the limit;
+# then drivers of clearly early branches take a weaker cell, with the trim's own guards.
+# Only those cells move in legalization, their nets are routed again, and the widening passes that follow draw the
+# clock nets above the leaves at the rule's width as for every other such net.
+source flow/settings.tcl
+load_corners 9_global_route $repair_corners
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
+
+route_and_mend 10_detail_route
+check_placement -verbose
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Parasitics of the routed wires at the slow corner, with the sign-off's extraction rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [dict get $corner_rc_rules slow]
+write_spef $result_dir/10_detail_route.slow.spef
+read_spef -corner slow $result_dir/10_detail_route.slow.spef
+set_propagated_clock [all_clocks]
+
+# The stronger cell that each weakened cell came from, by undoing the trim's steps
+set stronger [dict create]
+dict for {strong weak} $clock_weaker_cells {
+  dict set stronger $weak $strong
+}
+proc strongest {master} {
+  while {[dict exists $::stronger $master]} {
+    set master [dict get $::stronger $master]
+  }
+  return $master
+}
+
+# Drivers on the way from the clock pin to a sink, nearest the sink first
+proc sink_drivers {pin} {
+  set drivers {}
+  set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    lappend drivers $inst
+    set input [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $drivers
+}
+
+proc arrivals {} {
+  set found {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks pix_clk]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > -1e6} {
+      lappend found [list $pin $arrival]
+    }
+  }
+  return $found
+}
+
+proc weakened {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[strongest $master] ne $master}]
+}
+
+# Leaf drivers of SRAM clock pins keep their cell, as in the trim
+set sram_leaves {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          lappend sram_leaves [$inst getName]
+        }
+      }
+    }
+  }
+}
+
+set restored {}
+for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
+  set found [arrivals]
+  set earliest [tcl::mathfunc::min {*}[lmap entry $found {lindex $entry 1}]]
+  set latest [tcl::mathfunc::max {*}[lmap entry $found {lindex $entry 1}]]
+  puts [format "clock eco round %d: sinks %.3f to %.3f ns, skew %.3f ns" $round $earliest $latest [expr {$latest - $earliest}]]
+  set chosen [dict create]
+  foreach entry $found {
+    lassign $entry pin arrival
+    if {$arrival > $earliest + $clock_eco_skew} {
+      foreach inst [sink_drivers $pin] {
+        if {[weakened $inst]} {
+          dict set chosen $inst 1
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clock_level* [$inst getName]] && [weakened $inst]} {
+      set output [get_pins [$inst getName]/Y]
+      if {[get_property $output slew_max] > $clock_eco_slew} {
+        dict set chosen $inst 1
+      }
+    }
+  }
+  foreach inst [dict keys $chosen] {
+    set master [[$inst getMaster] getName]
+    $inst swapMaster [$db findMaster [strongest $master]]
+    lappend restored [list [$inst getName] $master [strongest $master]]
+  }
+  puts "clock eco round $round: [dict size $chosen] drivers given their cells back"
+
+  # Early side: a driver above the leaves, or a leaf driver of registers only, whose every sink arrives more than
+  # clock_eco_early before the latest and one of them before the latest less the skew goal, takes the next weaker
+  # cell; it keeps it only while its output slew stays within the trim's limit and its sinks stay clock_eco_guard
+  # clear of the latest.
+  set found [arrivals]
+  set latest [tcl::mathfunc::max {*}[lmap entry $found {lindex $entry 1}]]
+  set span [dict create]
+  foreach entry $found {
+    lassign $entry pin arrival
+    foreach inst [sink_drivers $pin] {
+      if {[dict exists $span $inst]} {
+        lassign [dict get $span $inst] low high
+        dict set span $inst [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+      } else {
+        dict set span $inst [list $arrival $arrival]
+      }
+    }
+  }
+  set tried {}
+  dict for {inst range} $span {
+    lassign $range low high
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set upper [string match clock_level* $name]
+    set leaf [expr {[string match clock_leaf_* $name] || [$inst findITerm GCLK] ne "NULL"}]
+    if {!($upper || $leaf) || ![dict exists $clock_weaker_cells $master] || [lsearch -exact $sram_leaves $name] >= 0} {
+      continue
+    }
+    if {$latest - $high > $clock_eco_early && $low < $latest - $clock_eco_skew_goal} {
+      $inst swapMaster [$db findMaster [dict get $clock_weaker_cells $master]]
+      lappend tried [list $inst $master $upper]
+    }
+  }
+  set kept 0
+  if {[llength $tried] > 0} {
+    set found [arrivals]
+    set late [dict create]
+    foreach entry $found {
+      lassign $entry pin arrival
+      foreach inst [sink_drivers $pin] {
+        if {![dict exists $late $inst] || [dict get $late $inst] < $arrival} {
+          dict set late $inst $arrival
+        }
+      }
+    }
+    foreach item $tried {
+      lassign $item inst master upper
+      set limit [expr {$upper ? $clock_eco_slew : $clock_leaf_slew}]
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getMTerm] : [continue]}}] 0]
+      set slew [get_property [get_pins [$inst getName]/[$output getName]] slew_max]
+      if {$slew > $limit || [dict get $late $inst] > $latest - $clock_eco_guard} {
+        $inst swapMaster [$db findMaster $master]
+      } else {
+        incr kept
+        lappend restored [list [$inst getName] $master [[$inst getMaster] getName]]
+      }
+    }
+  }
+  puts "clock eco round $round: [llength $tried] early drivers tried, $kept weakened"
+  if {[dict size $chosen] == 0 && $kept == 0} {
+    break
+  }
+}
+# An SRAM clock pin alone on its leaf driver that still arrives more than the skew goal before the latest sink takes
+# the first cell of clock_sram_delay_cells that brings it to the goal with its slew within the leaf limit
+set found [arrivals]
+set latest [tcl::mathfunc::max {*}[lmap entry $found {lindex $entry 1}]]
+foreach name $sram_leaves {
+  set inst [$block findInst $name]
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set pin [get_pins [[[lindex $loads 0] getInst] getName]/[[[lindex $loads 0] getMTerm] getName]]
+  if {[get_property $pin arrival_max_rise] >= $latest - $clock_eco_skew_goal} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set chosen ""
+  foreach cell $clock_sram_delay_cells {
+    $inst swapMaster [$db findMaster $cell]
+    if {[get_property $pin slew_max] > $clock_leaf_slew} {
+      continue
+    }
+    set chosen $cell
+    if {[get_property $pin arrival_max_rise] >= $latest - $clock_eco_skew_goal} {
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    $inst swapMaster [$db findMaster $master]
+  } else {
+    $inst swapMaster [$db findMaster $chosen]
+    lappend restored [list $name $master $chosen]
+    puts [format "clock eco: %s on %s arrives at %.3f ns with %s" [get_full_name $pin] $name \
+      [get_property $pin arrival_max_rise] $chosen]
+  }
+}
+
+set found [arrivals]
+set earliest [tcl::mathfunc::min {*}[lmap entry $found {lindex $entry 1}]]
+set latest [tcl::mathfunc::max {*}[lmap entry $found {lindex $entry 1}]]
+puts [format "clock eco: %d drivers changed; sinks %.3f to %.3f ns, skew %.3f ns on the routed wires" \
+  [llength $restored] $earliest $latest [expr {$latest - $earliest}]]
+foreach item $restored {
+  puts "clock eco: [lindex $item 0] [lindex $item 1] -> [lindex $item 2]"
+}
+
+if {[llength $restored] > 0} {
+  # Only the restored cells move in legalization
+  set names [lmap item $restored {lindex $item 0}]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $names [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # The nets on the restored cells' pins are routed again
+  set rerouted 0
+  foreach name $names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
+  }
+  puts "clock eco: $rerouted nets routed again"
+  global_route -end_incremental -congestion_report_file $result_dir/10_clock_eco.congestion.rpt
+  route_and_mend 10_clock_eco
+  check_placement -verbose
+}
+global_connect
+
+write_db $result_dir/10_detail_route.odb
+
+# The routed DEF and the clock nets above the leaves, for their widening in the last stage
+write_def $result_dir/10_detail_route.def
+set trunk_list [open $result_dir/10_detail_route.trunk_nets w]
+foreach net [concat {*}[dict values [trunk_nets]]] {
+  puts $trunk_list [$net getName]
+}
+close $trunk_list
