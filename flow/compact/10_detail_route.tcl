@@ -73,13 +73,14 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       foreach load [[$iterm getNet] getITerms] {
-        if {[[[$load getInst] getMaster] isBlock]} {
+        if {[[[$load getInst] getMaster] isBlock] && [[$load getMTerm] getName] eq "clk0"} {
           lappend sram_leaves [$inst getName]
         }
       }
     }
   }
 }
+set sram_leaves [lsort -unique $sram_leaves]
 
 set restored {}
 for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
