@@ -18,9 +18,10 @@ COMPACT_LEVEL = LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) LAYOUT_NETLIST=$(ECO_SYNTH_DIR)
 	compact-signoff compact-checks compact-checks-clock compact-check-floorplan compact-picture compact-reports \
 	compact-handoff
 
-# The derivative's locked limits and pending rows against the lock
+# The derivative's locked limits and pending rows against the lock, with its design description; where no lock
+# folder stands beside the checkout the lock is not applicable, and the design check keeps the run judging
 compact-lock:
-	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock -j 1 --out build/signoff/compact_lock
+	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock,design -j 1 --out build/signoff/compact_lock
 
 # Through detailed placement, held to the floorplan and scan targets at 60% and 1.6:1
 compact-place: eco-synth
