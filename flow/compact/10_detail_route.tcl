@@ -114,7 +114,8 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
   }
   puts "clock eco round $round: [dict size $chosen] drivers given their cells back"
 
-  # Early side: a driver above the leaves, or a leaf driver of registers only, whose every sink arrives more than
+  # Early side: a leaf driver of registers only (the nets above the leaves are drawn at double width after this
+  # stage, which this extraction does not see, so their slew is left to the trim), whose every sink arrives more than
   # clock_eco_early before the latest and one of them before the latest less the skew goal, takes the next weaker
   # cell; it keeps it only while its output slew stays within the trim's limit and its sinks stay clock_eco_guard
   # clear of the latest.
@@ -137,9 +138,9 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
     lassign $range low high
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    set upper [string match clock_level* $name]
+    set upper 0
     set leaf [expr {[string match clock_leaf_* $name] || [$inst findITerm GCLK] ne "NULL"}]
-    if {!($upper || $leaf) || ![dict exists $clock_weaker_cells $master] || [lsearch -exact $sram_leaves $name] >= 0} {
+    if {!$leaf || ![dict exists $clock_weaker_cells $master] || [lsearch -exact $sram_leaves $name] >= 0} {
       continue
     }
     if {$latest - $high > $clock_eco_early && $low < $latest - $clock_eco_skew_goal} {

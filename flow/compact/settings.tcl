@@ -46,10 +46,12 @@ set die_area_max 5700000.0
 set clock_eco_skew 0.50
 set clock_eco_slew 0.36
 set clock_eco_rounds 4
-# With the late side restored, the second route's sign-off parasitics still gave 0.614 ns of skew: the earliest
-# sinks were SRAM clock pins (2.546 ns) on branches that the trim had not held back. The ECO's early side weakens
-# a driver whose every sink is more than clock_eco_early ahead of the latest and one of them ahead of the latest
-# by more than clock_eco_skew_goal, keeping the trim's slew limits and a guard of clock_eco_guard to the latest.
+# With the late side restored, the sign-off's parasitics still gave 0.614 ns of skew: the earliest sinks were
+# SRAM clock pins (2.546 ns) on branches that the trim had not held back. The ECO's early side weakens a leaf
+# driver whose every sink is more than clock_eco_early ahead of the latest and one of them ahead of the latest by
+# more than clock_eco_skew_goal, keeping the trim's leaf slew limit and a guard of clock_eco_guard to the latest.
+# Drivers above the leaves are left out: one that it weakened (clock_level1_51) reached 0.421 ns of slew once its
+# net was drawn at double width, against 0.36 ns or less on this stage's extraction.
 set clock_eco_early 0.25
 set clock_eco_skew_goal 0.52
 set clock_eco_guard 0.12
