@@ -1,9 +1,15 @@
 # Worst setup paths, the read half cycle of each SRAM, the held address to DROPPED_COUNT and hold, on a stage's
-# database (STAGE) with placement parasitics and propagated clocks
+# database (STAGE) with propagated clocks, on placement parasitics or on a SPEF of the slow corner (PATHS_SPEF)
 source flow/settings.tcl
 load_stage $::env(STAGE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
+  read_spef $::env(PATHS_SPEF)
+  puts "parasitics: $::env(PATHS_SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics: placement estimate"
+}
 puts "== worst setup paths"
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
 puts "== read half cycle: SRAM read data to capture flops (worst per macro)"
