@@ -41,7 +41,8 @@ help:
 	@echo "make synth       synthesis into build/synth"
 	@echo "make layout      floorplan through the trial clock tree into build/layout"
 	@echo "make cases       regenerate the test inputs and expected outputs in tests/cases"
-	@echo "make handoff     the hand-off set of revision 2 (the ECO 1 layout) in build/handoff, with its manifest"
+	@echo "make handoff     the hand-off sets of revision 2 (the ECO 1 layout, build/handoff) and of the compact"
+	@echo "                 derivative (build/handoff_compact), each with its manifest"
 	@echo "make eco-sources the ECO 1 copies of the RTL, bench and cases, patched by eco/*.patch"
 	@echo "make eco-layout  ECO 1 on the routed database of release 1.1, into build/eco1/layout"
 	@echo "make handoff-1.1 the hand-off set of the frozen layout of release 1.1 in build/handoff_1_1"
@@ -137,8 +138,8 @@ eco-picture: $(ECO_LAYOUT_DIR)/$(ECO_FINAL_STAGE).odb
 	grep '^region' $(ECO_DIR)/picture/picture.log
 	convert $(ECO_DIR)/picture/eco1_region.png -resize 50% -colors 64 runs/eco1_region.png
 
-# Hand-off set of revision 2, the ECO 1 layout, with its LEF compared with release 1.1's. make handoff-1.1
-# gives the set of the frozen layout.
+# Hand-off set of revision 2, the ECO 1 layout, with its LEF compared with release 1.1's, then the compact
+# derivative's set (make compact-handoff alone). make handoff-1.1 gives the set of the frozen layout.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MANIFEST ?= runs/handoff_manifest.txt
 SCAN_DESCRIPTION ?= runs/scan_description.rst
@@ -150,6 +151,7 @@ handoff: eco-views views
 	{ echo "# LEF $(ECO_VIEWS_DIR)/$(LAYOUT_TOP).lef equals release 1.1's $(ECO_FROZEN_VIEWS)/$(LAYOUT_TOP).lef:"; \
 	  echo "# sha256 $$(sha256sum < $(ECO_FROZEN_VIEWS)/$(LAYOUT_TOP).lef | cut -c1-64)"; } >> $(HANDOFF_MANIFEST)
 	@tail -2 $(HANDOFF_MANIFEST)
+	$(MAKE) compact-handoff
 
 handoff-1.1: views
 	$(MAKE) handoff-set HANDOFF_DIR=build/handoff_1_1 HANDOFF_MANIFEST=build/handoff_1_1.manifest.txt \

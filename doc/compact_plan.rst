@@ -355,6 +355,14 @@ skew, 0.7 ps of register clock-pin slew at tt and +0.097 ns of hold at ff in the
 
 The configuration clock keeps its 47-register tree from the tree builder.
 
+Added after the first routes (run records, compact derivative routing): the trim on the global routes foretold
+the branches that cross column C badly enough that weakened drivers came out the latest and one tap net passed
+the clock slew limit (skew 0.617 ns). The derivative's detailed-route stage therefore ends with a clock ECO on
+parasitics extracted from the routed wires, ahead of the widening passes: weakened drivers on the way to late
+sinks get their cells back, clearly early leaf drivers take a weaker cell under the trim's guards, and an SRAM
+clock pin alone on its leaf that still arrives far ahead of the rest takes a clock delay buffer. The final layout
+has 2.594 to 3.159 ns of insertion and 0.566 ns of skew.
+
 Scan
 ----
 

@@ -375,8 +375,8 @@ run table and its records.
        an SRAM is marked as an estimate. No scaled view is made up. The capture flops are the RTL's read-data
        registers, which timing-driven placement keeps beside their pins; the load on each ``dout0`` pin is checked.
      - Trial paths: read half cycle +3.80 to +4.76 ns per SRAM on placement parasitics (estimate,
-       runs/compact_trial.rst); sign-off ``slack`` and ``electrical`` (capacitance on ``dout0``) on the routed
-       layout.
+       runs/compact_trial.rst); on the final layout +3.50 to +4.81 ns on the sign-off's parasitics
+       (runs/compact.rst); sign-off ``slack`` and ``electrical`` (capacitance on ``dout0``) passed.
    * - D3
      - Release 1.1 kept 0.7 ps of clock-pin slew margin at tt; at ss the same tree would be 0.56 to 0.64 ns,
        over the 0.4 ns limit.
@@ -384,23 +384,27 @@ run table and its records.
      - None needed: the 0.7 ps is the margin to the specification's 150 ps limit on register clock pins at the
        typical corner, not to 0.4 ns. The 0.4 ns clock slew limit is held at every pin of the tree at every
        corner and mode, at ss too, by the own check; the tree's cells are sized at ss (clkinv_16 up to 0.33 pF).
-     - Own check ``clock_slew`` on the derivative's layout (every corner and mode); sign-off ``clocks``
-       (register clock-pin slew at tt).
+     - Own check ``clock_slew`` on the derivative's layout (every corner and mode): it failed on the first route
+       (0.436 ns) and on the fifth (0.421 ns), each on a tap net that the trim or the clock ECO had weakened, and
+       passes on the final layout at 0.394 ns; sign-off ``clocks`` (register clock-pin slew at tt, 149.04 ps).
+       runs/compact.rst.
    * - D4
      - The plan gives no corner or derate for the 3.23 ns insertion; with 4% aging and 5% OCV on underated ss
        figures it would be 3.53 ns.
      - high
      - The plan's delays are release 1.1's extracted figures at ss, 1.60 V, 100 C with the aged late derate, as
        the clock report computes them, and now says so (Clock plan).
-     - Own clock report (``make compact-checks-clock``) on the sign-off's ss parasitics; sign-off ``clocks``.
+     - Own clock report (``make compact-checks-clock``) on the sign-off's ss parasitics: 2.594 to 3.159 ns on the
+       final layout; sign-off ``clocks``.
    * - D5
      - The plan's ranges give 0.66 ns of unbalanced spread, and nothing shows the trim recovers 60 ps or more.
      - high
-     - The trim on the global routes is the specification's and runs unchanged; the derivative's spread is
-       measured, not assumed. On trial 2's placement parasitics the skew was 0.442 ns (estimate); the final figure
-       is the extracted one.
-     - runs/compact_trial.rst (0.442 ns, placement estimate); own clock report and sign-off ``clocks`` on the
-       routed layout.
+     - The finding held: the first route's extracted skew was 0.617 ns, with trimmed branches among the latest
+       and line buffer 2's lone SRAM clock the earliest. A clock ECO after detailed routing
+       (``flow/compact/10_detail_route.tcl``) gives weakened drivers on late branches their cells back, holds
+       clearly early leaf drivers back and puts a delay buffer on a lone early SRAM clock.
+     - runs/compact_trial.rst (0.442 ns, placement estimate); runs/compact.rst (routes 1 to 6); own clock report
+       on the final layout: 0.566 ns.
    * - D6
      - Column C's paired channel has about 98 met3 tracks for 132 nets and relies on met1 over the halos; pin
        access along the data edges is not planned.

@@ -3,7 +3,8 @@ Kiowa-RGBIR integration notes
 
 Kiowa-RGBIR is delivered as a hard block for the camera processor's top level. This page lists what chip
 integration receives and what it must provide. It describes revision 2 of the block (release 1.2), which ECO 1
-made on the layout of release 1.1; the section Changes in revision 2 lists what differs. Ports, registers and the stream rules are in the Kiowa-RGBIR
+made on the layout of release 1.1; the section Changes in revision 2 lists what differs. Release 1.3 adds the
+compact derivative, revision 2 laid out again on a smaller outline; its section gives what differs for it. Ports, registers and the stream rules are in the Kiowa-RGBIR
 interface specification. The floorplan and the clock and power plans are in the Kiowa-RGBIR specification.
 
 Changes in revision 2
@@ -295,6 +296,100 @@ The SRAM macros have no characterized power, so every figure that includes them 
 budget of the specification is shared between the block and the top level, since their drops add, and the top's
 grid has what the block leaves.
 
+Compact derivative
+------------------
+
+The compact derivative (release 1.3, level ``kiowa_rgbir_compact``) is revision 2 on its own smaller outline:
+the same RTL, ports, registers, clocks, modes, timing budgets and scan modes, synthesized afresh and laid out
+again (the compact derivative plan). ``make compact-handoff`` gathers its hand-off set in
+``build/handoff_compact`` with the same views as above and its own manifest (``make handoff`` builds it too);
+its LEF describes the new outline. The figures below come from its final layout (commit 16bb731) and that
+layout's whole sign-off and own checks (``runs/compact.rst``); pin positions are from its DEF
+(``scripts/pin_positions.py``).
+
+.. list-table:: What differs from revision 2 on the release 1.1 outline
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Revision 2 (release 1.2)
+     - Compact derivative
+   * - die
+     - 3,423.78 x 2,138.94 um (7.323 mm²)
+     - 2,997.82 x 1,891.42 um (5.670 mm²)
+   * - core; starting utilization
+     - 3,383.3 x 2,099.8 um; 46.3%
+     - 2,957.34 x 1,852.32 um; 60.0%
+   * - netlist
+     - the release 1.1 netlist with ECO 1's cells (37,916 cells in the layout)
+     - a fresh synthesis of revision 2 (37,077 cells), placed with scan; not the same instance names
+   * - scan chains (pix_clk chains 0 to 6, cfg_clk chain 7)
+     - 1,476, 1,477, 1,476, 1,485, 1,476, 1,477, 1,477, 47
+     - 1,477, 1,478, 1,478, 1,477, 1,478, 1,478, 1,478, 47; another flop order (``scan_chains.txt``)
+   * - supply pins
+     - 35 met5 straps of each net at each side
+     - 31 met5 straps of each net at each side (62 pins per net), ``VDD`` from y = 34.04 and ``VSS`` from
+       y = 64.04 um, 60 um pitch
+   * - ``pix_clk`` insertion at ss (own report); skew
+     - 2.713 to 3.306 ns; 0.593 ns
+     - 2.594 to 3.159 ns; 0.566 ns
+   * - mean ``pix_clk`` arrival at the registers, ss / tt / ff (sign-off)
+     - 2.887 / 1.639 / 1.132 ns
+     - 2.715 / 1.547 / 1.071 ns
+   * - mean ``cfg_clk`` arrival, ss / tt / ff (sign-off)
+     - 1.140 / 0.659 / 0.461 ns
+     - 1.131 / 0.657 / 0.463 ns
+   * - setup at ss, aged; hold at ff
+     - +0.074 ns; +0.097 ns
+     - +0.699 ns; +0.088 ns
+   * - power on the workload, tt (estimate); static IR drop (estimate)
+     - 158.2 mW; 0.61%
+     - 158.8 mW; 0.60% (10.9 mV)
+
+Pins of the compact derivative, centres in um from the die's lower left corner; the sides and layers are those of
+revision 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 36
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position
+   * - west
+     - ``s_axis_tdata[11:0]``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``
+     - met3
+     - y = 840.8 to 1,095.1
+   * - west
+     - ``pix_rst_n``
+     - met3
+     - y = 417.9
+   * - east
+     - ``m_axis_tdata[23:0]``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``
+     - met3
+     - y = 945.5 to 1,118.3
+   * - north
+     - ``cfg_clk``, ``cfg_rst_n``, ``csr_*``
+     - met2
+     - x = 2,762.1 to 2,802.6
+   * - south
+     - ``pix_clk``, at the southwest corner
+     - met2
+     - x = 30.1
+   * - south
+     - ``test_mode``, ``scan_en``
+     - met2
+     - x = 198.9 and 199.9
+   * - south
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - met2
+     - x = 928.5 to 2,772.7
+
+The top level's duties are those below, at the derivative's pin positions. The port budgets count from the mean
+clock arrival at the registers, which is earlier on the derivative, so the CSI-2 receiver's launching clock is
+balanced against the derivative's own mean ``pix_clk`` arrival.
+
 What the top level must provide
 -------------------------------
 
@@ -308,10 +403,12 @@ What the top level must provide
 Open items
 ----------
 
-Neither level is signed off. The whole sign-off of release 1.1's layout passed, and that of the ECO layout of
-revision 2 ended OPEN; every one of the project's own checks passed on both. Open:
+No level is signed off. The whole sign-off of release 1.1's layout passed, that of the ECO layout of revision 2
+ended OPEN, and that of the compact derivative passed on its fifth route and, on its final route, failed only on
+the mutant check, for which it now has the same tool row as the other levels; every one of the project's own
+checks passed on all three final layouts. Open:
 
-- mutants, at both levels: the sign-off's proof that one survivor of the guided filter changes no output decides
+- mutants, at all three levels: the sign-off's proof that one survivor of the guided filter changes no output decides
   it only in some runs. With it the draw counts 26 of 30 caught and the check passes (whole sign-off of 94a6e94);
   without it, 25 of 30 against 26. One more survivor is caught by the bench in a four-state simulator and
   survives only because the sign-off's bench simulator folds an out-of-range write; the other three change no
@@ -320,5 +417,7 @@ revision 2 ended OPEN; every one of the project's own checks passed on both. Ope
   block's boundary.
 
 The clock skew of 0.593 ns and the register clock-pin slew of 149.3 ps at the typical corner leave 7 ps and
-0.7 ps to their limits, at both levels. In revision 2 the path from the register port's held address to the
-dropped-frame counter leaves 74 ps of setup at the slow corner.
+0.7 ps to their limits on release 1.1's outline, at both of its levels. In revision 2 on that outline the path
+from the register port's held address to the dropped-frame counter leaves 74 ps of setup at the slow corner. On
+the compact derivative the skew leaves 34 ps, the register clock-pin slew at tt 1.0 ps (149.04 ps), the clock slew
+at ss 6 ps (0.394 ns) and that path 1.516 ns.

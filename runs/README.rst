@@ -208,3 +208,73 @@ unless a row says otherwise; figures that depend on the SRAMs rest on their typi
      - 0
      - 49.4%
      - release_1_2
+   * - compact derivative, trial 1
+     - 8bc3076
+     - global route (floorplan judged before detailed routing)
+     - -0.110 before repair, +0.481 after
+     - -0.212, 0
+     - +0.150
+     - 695
+     - not routed
+     - 60.0% (62.8% placed)
+     - compact_trial
+   * - compact derivative, trial 2 (paired channel partly blocked)
+     - dc94e68
+     - global route
+     - +0.225 before repair, +0.673 after
+     - 0
+     - +0.150
+     - 186
+     - not routed
+     - 60.0% (62.8% placed)
+     - compact_trial
+   * - compact route 1
+     - dc94e68
+     - whole sign-off: FAIL on record alone (no row yet); own checks: clock slew 0.436 ns and skew 0.617 ns FAIL
+     - +0.700
+     - 0
+     - +0.111 at ff
+     - 186
+     - 0
+     - 60.0% (63.5% placed)
+     - compact
+   * - compact route 2 (no trim above the leaves)
+     - before 8c41c39
+     - detailed route, sign-off parasitics: skew 0.673 ns
+     -
+     -
+     -
+     - 186
+     - 0
+     - 60.0%
+     - compact
+   * - compact routes 3 and 4 (clock ECO after detailed routing)
+     - 8c41c39
+     - detailed route, sign-off parasitics: skew 0.614 and 0.619 ns
+     -
+     -
+     -
+     - 186
+     - 0
+     - 60.0%
+     - compact
+   * - compact route 5 (lone SRAM clock held back)
+     - eb8f8fb
+     - whole sign-off: PASS; own checks: clock slew 0.421 ns FAIL, skew 0.558 ns
+     - +0.698
+     - 0
+     - +0.087 at ff
+     - 186
+     - 0
+     - 60.0% (63.5% placed)
+     - compact
+   * - compact route 6, final
+     - 16bb731
+     - whole sign-off: FAIL on mutants (proof cut off; now the tool row); own checks: all pass, skew 0.566 ns
+     - +0.699
+     - 0
+     - +0.088 at ff
+     - 186
+     - 0
+     - 60.0% (63.5% placed)
+     - compact
