@@ -338,11 +338,12 @@ the run table.
 Compact derivative
 ------------------
 
-The compact derivative plan was reviewed before the derivative's first layout by a reader who had only the
-requirements, the description of the derivative (its function, outline and what stays the specification's) and
-the plan, and who worked the macro and channel fit, the read half cycle, the clock arrival, IR drop, scan, and the
-pin and keep-out rules through it. D1 to D13 are that review's findings. Runs of the derivative are named in the
-run table and its records.
+The compact derivative plan, as committed before the derivative's first layout, was reviewed by a reader who had
+only the requirements, the description of the derivative (its function, outline and what stays the
+specification's) and the plan, and who worked the macro and channel fit, the read half cycle, the clock arrival,
+IR drop, scan, and the pin and keep-out rules through it. The review ran beside the first floorplan trial, and
+its findings came back after that trial's global route and before the second trial and any detailed routing. D1
+to D13 are that review's findings. Runs of the derivative are named in the run table and its records.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,70 @@
 Kiowa-RGBIR release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 adds the compact derivative (level ``kiowa_rgbir_compact``): revision 2 of the block, the same
+function as release 1.2, synthesized afresh from the frozen RTL with ECO 1's patch and laid out again on its own
+outline for a smaller slot. Nothing changes at a port or register. The die is 2,997.82 x 1,891.42 um
+(5.670 mm², 22.6% less than release 1.1's 7.323 mm²), a core of 2,957.34 x 1,852.32 um at 60.0% starting
+utilization and 1.597:1. The plan (the compact derivative plan) puts the SRAMs in the same three columns with a
+fourth SRAM in column C across narrower channels derived from the nets that cross them, and its review and the
+trial at global route are in the design review (D1 to D13) and the run records. Release 1.1's database and the
+ECO 1 layout are unchanged.
+
+The derivative's floorplan passed its trial at global route after a partial blockage kept the guided filter's
+logic out of column C's paired channel (overflow 695 to 186). Its clock tree needed a clock ECO after detailed
+routing, since the skew trim on the global routes misjudged the branches that cross column C (skew 0.617 ns and
+one tap net at 0.436 ns on the first route; 0.566 ns and 0.394 ns on the final route, commit 16bb731).
+
+The whole sign-off of the derivative passed on its fifth route and, on the final route, failed only on the mutant
+score, whose proof of the shared survivor was cut off in that run; the derivative now carries the same tool row
+as the other levels. Every own check passes on its final layout. The clean-clone ``make signoff`` and the
+release verdict of each level are in ``runs/release_1_3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.1
+     - 1.2 (ECO 1)
+     - 1.3 (compact derivative)
+   * - die
+     - 7.323 mm²
+     - 7.323 mm²
+     - 5.670 mm²
+   * - setup at ss_100C_1v60, aged (ns)
+     - +0.610
+     - +0.074
+     - +0.699
+   * - hold at ff_n40C_1v95 (ns)
+     - +0.097
+     - +0.097
+     - +0.088
+   * - clock insertion, skew (ns)
+     - 2.71 to 3.31, 0.593
+     - 2.71 to 3.31, 0.593
+     - 2.59 to 3.16, 0.566
+   * - register clock-pin slew at tt; clock slew at ss
+     - 149.3 ps; 0.365 ns
+     - 149.3 ps; 0.365 ns
+     - 149.04 ps; 0.394 ns
+   * - power on the workload (estimate); IR drop (estimate)
+     - 158.1 mW; 0.61%
+     - 158.2 mW; 0.61%
+     - 158.8 mW; 0.60%
+   * - scan chains on pix_clk
+     - 1,476 to 1,477
+     - 1,476 to 1,485
+     - 1,477 to 1,478
+
+Open: the mutant tool rows at all three levels, ECO 1's rerouted-net goal, and thin margins: on the derivative
+the register clock-pin slew at tt (1.0 ps) and the clock slew at ss (6 ps), with their causes in the run records.
+``make handoff`` gives the hand-off sets of revision 2 and of the derivative, ``make compact-handoff`` the
+derivative's alone, and the integration notes (Compact derivative) its outline, pins and chains.
+
 Release 1.2
 -----------
 
