@@ -18,10 +18,20 @@ logic out of column C's paired channel (overflow 695 to 186). Its clock tree nee
 routing, since the skew trim on the global routes misjudged the branches that cross column C (skew 0.617 ns and
 one tap net at 0.436 ns on the first route; 0.566 ns and 0.394 ns on the final route, commit 16bb731).
 
-The whole sign-off of the derivative passed on its fifth route and, on the final route, failed only on the mutant
-score, whose proof of the shared survivor was cut off in that run; the derivative now carries the same tool row
-as the other levels. Every own check passes on its final layout. The clean-clone ``make signoff`` and the
-release verdict of each level are in ``runs/release_1_3.rst``.
+The whole sign-off of the derivative passed on its fifth route and, on the final route's recording run, failed
+only on the mutant score, whose proof of the shared survivor was cut off in that run; the derivative carries the
+same tool row as the other levels. Every own check passes on its final layout. ``make signoff`` on a clean clone
+of 1ffe9e8 rebuilt all three levels byte for byte (release 1.1's DEF md5 9a008cab..., its views equal to release
+1.1's manifest but the GDS's time stamps; the ECO layout md5 3ac48d9e...; the derivative md5 2cc57140...) and
+ended OPEN at each level on its pending rows alone, with every own check passing. The release runs printed
+(``runs/release_1_3.rst``)::
+
+   SIGNOFF PASS kiowa_rgbir_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL kiowa_rgbir_eco1 (not signed off): 29 passed; failed: mutants, goals; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL kiowa_rgbir (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The compact derivative is signed off at release; its mutant proof ended in time in that run, and since it does
+not in every run, its tool row stays. The frozen level and ECO 1 stay **not signed off**, as at release 1.2.
 
 .. list-table::
    :header-rows: 1

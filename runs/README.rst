@@ -278,3 +278,13 @@ unless a row says otherwise; figures that depend on the SRAMs rest on their typi
      - 0
      - 60.0% (63.5% placed)
      - compact
+   * - release 1.3 from a clean clone
+     - 1ffe9e8
+     - make signoff: frozen OPEN (mutants), ECO OPEN (goals), derivative OPEN (mutants); own checks: all pass at every level; signoff --release: derivative PASS, frozen and ECO FAIL
+     - +0.610 / +0.074 / +0.699
+     - 0
+     - +0.097 / +0.097 / +0.088 at ff
+     - 0
+     - 0
+     - 49.4% / 49.4% / 63.5%
+     - release_1_3
