@@ -76,8 +76,9 @@ alone (25 of 30), as at releases 1.1 and 1.2.
 CI check
 --------
 
-``.ci/run`` on a clean clone of 66046a1 (the derivative's flow, reports and hand-off records) with an empty HOME,
-beside the clean clone's ``make signoff`` and a release run: exit 0 in 12.5 minutes (752 s). It runs the
+``.ci/run`` on a clean clone of 25b1ee1 with an empty HOME and nothing else running: exit 0 in 14.6 minutes
+(873 s). An earlier check on 66046a1, beside the clean clone's ``make signoff`` and a release run, also ended
+with exit 0 (752 s). It runs the
 derivative's lock and design check, its flow through detailed placement with the floorplan check, its early
 sign-off on that placement and the equivalence proof of its placed netlist, after the checks of the two other
 levels. An earlier check on eb8f8fb stopped at the derivative's lock target, which judged nothing in a clone
