@@ -14,10 +14,30 @@ include tools/checks.mk
 ECO_DIR ?= build/eco1
 ECO_SRC := $(ECO_DIR)/src
 ECO_CONFIG := signoff/kiowa_rgbir_eco1.toml
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/[123]_*.patch))
 ECO_BASE_FILES := $(wildcard rtl/*.sv tb/*.sv model/*.py) tests/cases/gen_cases.py
 include tools/eco.mk
 include tools/compact.mk
+
+# Revision 3 (ECO 2) works the same way on copies under build/eco2/src, patched by ECO 1's patches and then its own
+ECO2_DIR ?= build/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_CONFIG := signoff/kiowa_rgbir_eco2.toml
+ECO2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/[456]_*.patch))
+include tools/eco2.mk
+
+.PHONY: eco2-sources
+eco2-sources: $(ECO2_SRC)/patched.txt
+
+$(ECO2_SRC)/patched.txt: $(call stamp,$(ECO_BASE_FILES) $(ECO2_PATCHES))
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)/model $(ECO2_SRC)/tests/cases
+	cp -r rtl tb $(ECO2_SRC)/
+	cp model/*.py $(ECO2_SRC)/model/
+	cp tests/cases/gen_cases.py $(ECO2_SRC)/tests/cases/
+	for file in $(ECO2_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO2_SRC) < $$file || exit 1; done
+	$(PYTHON) $(ECO2_SRC)/tests/cases/gen_cases.py --num-matrices $(NUM_MATRICES) > $(ECO2_DIR)/cases.log
+	sha256sum $(ECO2_PATCHES) > $@
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/patched.txt

@@ -12,10 +12,30 @@ Ports
 The parameter ``NUM_MATRICES`` sets the number of stored matrices, from 4 to 12. It is 10 in this design, and the
 register map below is written for any value in that range.
 
-This page describes revision 2 of the block, made by ECO 1 on the layout of release 1.1 and released as 1.2.
-Revision 2 adds the DROPPED_COUNT register and reads 2 in VERSION ``[15:8]``. Revision 1 (releases 1.0 and 1.1)
-has no DROPPED_COUNT, so address 0x09 reads 0 there, and VERSION reads 0x010A. Nothing else differs between the
-two revisions.
+This page describes revision 3 of the block, made by ECO 2 in the metal layers of the compact derivative. Revision
+3 adds the matrix force to CONTROL and reads 3 in VERSION ``[15:8]``. Software tells the revisions apart by VERSION,
+and they differ only in the registers below.
+
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 12 16 12 60
+
+   * - Revision
+     - Releases
+     - VERSION
+     - Registers
+   * - 1
+     - 1.0, 1.1
+     - 0x010A
+     - no DROPPED_COUNT, so address 0x09 reads 0. CONTROL bits 2 and 7:4 ignore writes and read 0
+   * - 2
+     - 1.2, 1.3
+     - 0x020A
+     - DROPPED_COUNT added. CONTROL bits 2 and 7:4 ignore writes and read 0
+   * - 3
+     - ECO 2 on 1.3
+     - 0x030A
+     - MATRIX_FORCE and MATRIX_INDEX added in CONTROL
 
 .. list-table:: Ports
    :header-rows: 1
@@ -327,7 +347,7 @@ An example read of VERSION, counted in ``cfg_clk`` rising edges:
    * - 1 and 2
      - the acknowledge crosses back through two ``cfg_clk`` edges
    * - 3 or 4
-     - ``csr_ack`` rises with ``csr_rdata`` = 0x020A
+     - ``csr_ack`` rises with ``csr_rdata`` = 0x030A
    * - n
      - ``csr_req`` is seen low; ``csr_ack`` falls and ``csr_rdata`` returns to 0
    * - n + 1 or later
@@ -385,8 +405,8 @@ usual.
    * - 0x01
      - VERSION
      - RO
-     - 0x0200 + ``NUM_MATRICES``
-     - ``[15:8]`` revision 2, ``[7:0]`` ``NUM_MATRICES`` (0x020A)
+     - 0x0300 + ``NUM_MATRICES``
+     - ``[15:8]`` revision 3, ``[7:0]`` ``NUM_MATRICES`` (0x030A)
    * - 0x02
      - WIDTH
      - RW
@@ -401,7 +421,7 @@ usual.
      - CONTROL
      - RW
      - 0
-     - ``[1:0]`` BAYER_PHASE, other bits read 0
+     - ``[1:0]`` BAYER_PHASE, ``[2]`` MATRIX_FORCE, ``[7:4]`` MATRIX_INDEX; other bits read 0
    * - 0x05
      - EPSILON
      - RW
@@ -437,6 +457,33 @@ usual.
      - RW
      - identity
      - m = 0 to ``NUM_MATRICES`` - 1, k = 0 to 11, staging
+
+.. list-table:: CONTROL
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 1:0
+     - BAYER_PHASE
+     - colour pattern of the output, as in the section ISP stream
+   * - 2
+     - MATRIX_FORCE
+     - 1 applies matrix MATRIX_INDEX to every pixel of the frame; 0 lets the ratio choose the matrix
+   * - 3
+     - 
+     - reads 0
+   * - 7:4
+     - MATRIX_INDEX
+     - the matrix that MATRIX_FORCE applies; ``NUM_MATRICES`` or more selects matrix ``NUM_MATRICES`` - 1
+   * - 15:8
+     - 
+     - read 0
+
+All three fields read back as written, MATRIX_INDEX also when it is past the last matrix. They are frame
+configuration, so a frame uses the values sampled at its frame start edge (section Frame configuration and
+commit).
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -525,6 +572,11 @@ G_t, with IR_t and G_t the tentative IR and G at the pixel. A threshold is an un
 bits. With thresholds that rise with j, matrix m serves the ratios from THRESHOLD m-1 up to THRESHOLD m. At reset
 every matrix is the identity, so the choice does not change the output.
 
+A frame taken with MATRIX_FORCE at 1 skips the ratio. Every pixel of that frame uses matrix MATRIX_INDEX of the
+active set, and the Bayer site of the pixel still picks the row. An index of ``NUM_MATRICES`` or more selects the
+last matrix. For example, with 10 matrices, CONTROL = 0x0034 applies matrix 3 to the whole frame, and 0x00C4
+(index 12) applies matrix 9. With MATRIX_FORCE at 0 the index has no effect.
+
 Row c of a matrix (0 R, 1 G, 2 B) has four coefficients for the inputs R, G, B and IR, at k = 4c + j. A
 coefficient is a signed 12-bit number with 10 fraction bits (-2.0 to 1.999). A write stores ``csr_wdata[11:0]``
 and a read returns the coefficient sign-extended to 16 bits. The identity has coefficients 0, 5 and 10 at 1024
@@ -539,6 +591,9 @@ takes its TUSER, and keeps it for all of its output pixels.
 
 * The TUSER beat is registered at the input at one rising edge of ``pix_clk``. WIDTH, HEIGHT, CONTROL and EPSILON
   are sampled at the next rising edge (the frame start edge).
+* A CONTROL write during a frame therefore changes BAYER_PHASE, MATRIX_FORCE and MATRIX_INDEX together, from the
+  next frame on. The frame in progress keeps its own values up to its last output pixel, including the pixels
+  that are still in the pipeline after the next frame start edge.
 * Matrices and thresholds are written to a staging set, and reads return the staging set. Writing COMMIT with bit
   0 set raises the pending flag. The next frame start with the flag raised takes the commit at the edge after the
   frame start edge (the commit edge) and clears the flag. The whole staging set is then copied to the active set
@@ -582,6 +637,9 @@ events within a ``pix_clk`` cycle, the order is fixed by the ``pix_clk`` edge at
        arrives after that edge waits for the copy edge, as above
    * - a staging write against the active set
      - the active set changes only at a copy edge, so a frame in progress is never affected
+   * - a forced frame that also takes a commit
+     - the force selects from the active set, like the ratio. The copy edge comes before the frame's first pixel
+       reaches the unmixing stage, so every pixel of the frame uses matrix MATRIX_INDEX of the newly copied set
    * - a W1C write of STATUS against a new error of the same flag
      - the error wins and the flag stays set. Other flags clear as written
    * - a read of STATUS against a new error
