@@ -16,10 +16,22 @@ check_placement -verbose
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Parasitics of the routed wires at the slow corner, with the sign-off's extraction rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [dict get $corner_rc_rules slow]
-write_spef $result_dir/10_detail_route.slow.spef
+# Parasitics of the routed wires at the slow corner, with the sign-off's extraction rules, and with the clock nets
+# above the leaves as the widening passes will draw them. Extracted as routed, the stretches that the router
+# narrowed read at the default width, and release 1.3's final layout came out 34 ps over this stage's slew estimate
+# at a hub (clock_level3_11) that feeds 862 um of such wire. The drawn copy is extracted in a session of its own,
+# since it only serves the estimate.
+write_def $result_dir/10_detail_route.routed.def
+set trunk_list [open $result_dir/10_detail_route.trunk_nets w]
+foreach net [concat {*}[dict values [trunk_nets]]] {
+  puts $trunk_list [$net getName]
+}
+close $trunk_list
+exec python3 flow/widen_trunk.py $result_dir/10_detail_route.routed.def $result_dir/10_detail_route.drawn.def \
+  $result_dir/10_detail_route.trunk_nets $result_dir/10_detail_route.drawn_long.nets $clock_stub_limit >@ stdout
+set ::env(EXTRACT_DEF) $result_dir/10_detail_route.drawn.def
+set ::env(EXTRACT_SPEF) $result_dir/10_detail_route.slow.spef
+exec [info nameofexecutable] -exit flow/compact/extract_drawn.tcl > $result_dir/logs/10_extract_drawn.log 2>@1
 read_spef -corner slow $result_dir/10_detail_route.slow.spef
 set_propagated_clock [all_clocks]
 

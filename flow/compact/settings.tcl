@@ -61,3 +61,28 @@ set clock_eco_guard 0.12
 # these cells that brings it to the skew goal within the leaf slew limit.
 set clock_sram_delay_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
   sky130_fd_sc_hd__clkdlybuf4s25_2}
+
+# Spare cells for metal-only changes (doc/spare_plan.rst): 40 modules of 20 cells and a tie cell, one in every
+# 400 um bin of the core that holds logic and the rest by logic area
+set spare_modules 40
+set spare_bin 400.0
+set spare_row_width 40.0
+set spare_clock pix_clk
+set spare_kinds {
+  ff sky130_fd_sc_hd__sdfrtp_1
+  mux2 sky130_fd_sc_hd__mux2_1
+  nand2 sky130_fd_sc_hd__nand2_1
+  nor2 sky130_fd_sc_hd__nor2_1
+  and2 sky130_fd_sc_hd__and2_1
+  or2 sky130_fd_sc_hd__or2_1
+  inv sky130_fd_sc_hd__inv_2
+  aoi21 sky130_fd_sc_hd__a21oi_1
+  oai21 sky130_fd_sc_hd__o21ai_1
+  xor2 sky130_fd_sc_hd__xor2_1
+  buf sky130_fd_sc_hd__buf_4
+}
+set spare_counts {ff 4 mux2 4 nand2 2 nor2 2 and2 1 or2 1 inv 2 aoi21 1 oai21 1 xor2 1 buf 1}
+
+# Leaf slew limit of the trim at the slow corner. Release 1.3's 0.23 ns came out at 149.0 ps at the typical corner's
+# register clock pins, 1 ps under the 150 ps limit; 0.22 ns aims at about 143 ps.
+set clock_leaf_slew 0.22

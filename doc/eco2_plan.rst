@@ -1,0 +1,131 @@
+ECO 2 plan: forced matrix selection
+===================================
+
+ECO 2 makes revision 3 of Kiowa-RGBIR in the metal layers of the compact derivative. The derivative's base layers
+hold spare cells (spare cell plan), and the change wires some of them in. No cell is added, removed, moved or
+resized, so the base masks of the derivative serve revision 3 unchanged. The register change itself is specified
+in the Kiowa-RGBIR interface specification, sections Registers and Forced matrix selection.
+
+The change
+----------
+
+Calibrating the crosstalk matrices on a test chart needs one stored matrix applied to a whole frame, which the
+IR/G ratio selection cannot guarantee. CONTROL (0x04) gains MATRIX_FORCE (bit 2) and MATRIX_INDEX (bits 7:4),
+which reset to 0 and read back as written. Like BAYER_PHASE they are frame configuration: the stream input samples
+them at the frame start, and the unmixing stage holds them from the frame's first pixel on. With MATRIX_FORCE at
+1 the unmixing stage applies active matrix MATRIX_INDEX to every pixel of the frame, and an index of 10 or more
+selects matrix 9. VERSION reads 0x030A. Ports, other registers, stream timing, throughput and latency do not
+change.
+
+================  ==========================================================================================
+Unit              Change
+================  ==========================================================================================
+register block    ``matrix_force`` and ``forced_matrix[3:0]``, loaded by the CONTROL write beside ``phase``;
+                  read back in bits 2 and 7:4; VERSION bit 8 set
+stream input      ``frame_force`` and ``frame_matrix[3:0]``, loaded at the frame start beside ``frame_phase``
+unmixing          ``frame_force_held`` and ``frame_matrix_held[3:0]``, loaded at the frame's first pixel beside
+                  ``frame_phase_held``; the clamped index in place of the ratio's count in front of
+                  ``matrix_stage2`` while the force is held
+================  ==========================================================================================
+
+The held copy needs no bypass, unlike the phase. The phase is used at stage 0 in the cycle of the frame's first
+pixel, before its held copy loads. The force is used at stage 2, one cycle later, when the held copy already has
+the new frame's value, and the previous frame's last pixel passed stage 2 in the cycle before.
+
+The patches
+-----------
+
+The frozen RTL and ECO 1's patches stay as they are. ``make eco2-sources`` copies the sources to
+``build/eco2/src``, applies ECO 1's three patches and then revision 3's:
+
+* ``4_matrix_force_rtl.patch``: the register block, the stream input, the unmixing stage and the top's wiring.
+* ``5_matrix_force_cases.patch``: the reference model gains the force and the clamp, the case generator's
+  register model reads revision 3, and new cases drive the force.
+* ``6_matrix_force_bench.patch``: the testbench checks the force from the interface specification.
+
+The cone
+--------
+
+Revision 3 is synthesized with the frozen synthesis script, and ``flow/eco_cones.py`` compares its register
+inputs with those of the derivative's final netlist by function, as for ECO 1 (ECO 1 plan, section Cone and cell
+count). It cuts each changed input's fan-in at nets that the layout already computes. The registers whose next
+state changes are the 15 new flops, ``held_rdata`` bits 2, 4 to 7 and 8 (the read-back and VERSION), and
+``matrix_stage2[3:0]`` (the force). The enables of the new flops already exist in the layout as the CONTROL write
+decode, the stream input's frame-start load and the unmixing stage's first-pixel strobe, so the cone reuses them.
+
+Mapping onto spare kinds
+------------------------
+
+The cone's gates are written as a small module whose inputs are the cut nets and the new flops' outputs, and
+synthesis maps it again with only the spare kinds allowed (the spare cell plan, section Kinds). The 15 new
+registers go one to one onto spare flops. Expected from the RTL: 15 multiplexers for the load enables, 4 for the
+force, about 4 gates for the clamp and about 10 for the read-back and VERSION terms. The run record gives the
+mapped count by kind.
+
+Assignment
+----------
+
+Flops are assigned first, each to the nearest free spare flop to the pins it connects to. Every gate then takes
+the nearest free spare of its kind to the centroid of its connected pins, with the places of gates that connect
+only to other new gates found by iteration. The register block, the stream input's frame logic and the
+unmixing stage's selection lie within about 200 um of each other in the derivative, and six spare modules (24
+flops, 24 multiplexers) lie within 300 um of them on the planned places, so the cone needs no spare from far
+away.
+
+New paths
+---------
+
+The new paths are short register-to-register paths in ``pix_clk``: the CONTROL write into the new flops, the
+frame-start and first-pixel loads, the read-back into ``held_rdata`` and the force multiplexer into
+``matrix_stage2``. The last is the only one on an existing critical path: it adds a multiplexer after the
+ratio's threshold count. Each is estimated at the slow corner with the 4% aging derate on the rewired database,
+with the new nets' wires estimated from placement, and the estimate is given in the run record.
+
+No cell can be added, so a slew, setup or hold miss can be mended only with a spare buffer on the net or with
+another assignment. A setup miss on the force multiplexer would take a nearer multiplexer, or the count's inputs
+would be moved in front of the multiplexer's faster input. A hold miss on a new flop, whose data comes from a
+nearby register, would take a spare buffer in the path. Slew on a long new net takes the module's ``buf_4``.
+
+Masks
+-----
+
+The change wires spare cells through contacts and metal. It holds everything else:
+
+==================================  ===================================================================
+Masks                               ECO 2
+==================================  ===================================================================
+wells, diffusion, implants, poly,   unchanged (the [frozen] table's base_layers), spares included
+contacts, ``li1``
+``mcon``, ``met1``, ``via``,        change: the new wires and the access to the spares' pins
+``met2``, ``via2``, ``met3``
+``via3``, ``met4``                  unchanged, unless the router needs ``met4`` for a new net (the run
+                                    record says which)
+``via4``, ``met5``                  unchanged: supply straps and the clock trunk
+==================================  ===================================================================
+
+The clock tree, the pins, their order and the outline are kept as well.
+
+Goals
+-----
+
+The goals stand in the ECO's own configuration. No cell is added, removed, moved or resized. The routed nets
+count every net whose wiring changes:
+
+================================================  =========  ==========================================
+Nets                                              Planned    Counted from
+================================================  =========  ==========================================
+new nets between mapped spares                    about 40   the mapped cone
+spare tie nets whose pins change                  about 8    the modules used
+existing nets that gain or lose a pin             about 35   cut nets, register inputs, enables
+nets of logic that the change leaves dead         about 5    the old drivers of changed inputs
+neighbours that the router moves aside            about 45   ECO 1's share (61 for 130 new nets)
+total                                             about 133
+================================================  =========  ==========================================
+
+The goal is set from the mapped cone before the route and stated in the run record.
+
+Dead logic
+----------
+
+Logic whose output nothing reads after the change stays in place. Its inputs are tied to the nearest spare
+module's tie net, and the rewiring stage lists it.

@@ -1,0 +1,138 @@
+Spare cell plan
+===============
+
+The compact derivative is the layout that goes to base masks, so any later change to it must be made in the
+metal layers alone. We place spare cells in its base layers for that. A spare has no function in the netlist:
+its inputs are tied and its outputs drive nothing, and it only waits for a metal-only change to wire it in. This
+page sets the kinds, the count, the places and the connections of the spares. It is derived from the derivative's
+layout of release 1.3 alone, as it would be before any change is known, and is not placed for any particular
+change.
+
+Kinds
+-----
+
+Spares come in modules, each a fixed set of cells with its own tie cell. The set is what a small control change
+needs: registers with an enable and an asynchronous reset, their load multiplexers, the decoding and merging
+gates of a register read, and a buffer for a long new net.
+
+.. list-table:: One spare module
+   :header-rows: 1
+   :widths: 22 38 10 30
+
+   * - Kind
+     - Cell
+     - Count
+     - Typical use
+   * - flip-flop
+     - ``sky130_fd_sc_hd__sdfrtp_1``
+     - 4
+     - register or frame-configuration bit
+   * - 2:1 multiplexer
+     - ``sky130_fd_sc_hd__mux2_1``
+     - 4
+     - load enable of each flop, a select
+   * - NAND, NOR
+     - ``nand2_1``, ``nor2_1``
+     - 2 each
+     - decoding
+   * - AND, OR
+     - ``and2_1``, ``or2_1``
+     - 1 each
+     - read multiplexer terms
+   * - inverter
+     - ``inv_2``
+     - 2
+     - polarity
+   * - AOI, OAI
+     - ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - and-or terms in one stage
+   * - XOR
+     - ``xor2_1``
+     - 1
+     - compare, parity
+   * - buffer
+     - ``buf_4``
+     - 1
+     - long new net, slew
+   * - tie
+     - ``conb_1``
+     - 1
+     - the module's constant 0 and 1
+
+The flop is the cell that the register block and the frame-configuration registers already use (BAYER_PHASE is
+``sdfrtp_1`` in release 1.3 at all three of its stages). A flop without reset is made from it by leaving
+``RESET_B`` tied high. The four multiplexers match the four flops, since a register bit with a load enable needs
+one of each.
+
+Count
+-----
+
+Release 1.3's final layout holds 48,373 standard cells apart from taps, fill and diodes. We take 40 modules of
+20 cells and a tie cell, 840 cells in all: 1.7% of that count, with 160 flops. The cells take 9,409 um², 1.6% of the
+layout's 597,317 um² of standard cells, so the core's 60% starting utilization does not move and the die stays
+the same.
+
+Places
+------
+
+``flow/spare_sites.py`` derives the places from the derivative's global placement, the stage at which the spares
+are added (the stage is the same in the run with spares, since nothing ahead of it changes). It cuts the core into
+bins of about 400 um (7 by 5), gives every bin that holds logic one module, and gives the remaining modules to the
+bins in proportion to their logic area. A bin with several modules is cut into strips of equal logic area along
+its longer side. Each module stands on the logic cell nearest to the area centroid of its share, so that no module
+lands on an SRAM or in a channel.
+
+.. list-table:: Spare places on release 1.3's global placement (flow/spare_sites.py, planned)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - logic cells counted (tie cells left out)
+     - 45,597
+   * - bins with a module
+     - 30 of 35
+   * - modules in the guided filter's bins (densest)
+     - up to 3 in one bin
+   * - largest distance from a logic cell to the nearest module
+     - 462 um (Manhattan), a buffer at the east edge
+   * - 95% of logic cells within
+     - 207 um
+   * - mean distance
+     - 115 um
+
+The cells of a module go down in three rows from its site and the detailed placement then settles them among the
+logic. The layout's own figures are in the run record of the derivative with spares.
+
+Connections
+-----------
+
+Every spare input is tied by its module's ``conb_1``: data and select inputs to 0, ``RESET_B`` to 1. Outputs are
+left open. The tie nets and every spare except the flops are held from repair, so that no buffer is added to them
+and no spare is removed or resized.
+
+The flops are different. Their clock pin is on ``pix_clk``, so the tree builder takes them as sinks like every
+other register and balances them with the rest. Their scan enable is on ``scan_en``, so the chain stitch orders
+them by location into the seven ``pix_clk`` chains. A flop that a change takes into use is then already clocked,
+balanced and scanned, and the change only moves its ``D`` (and ``RESET_B``) pin from the tie net to the logic. The
+flops are not held from repair, because the tree builder cannot clock a flop that it may not touch. Repair may
+resize a spare flop on its scan path, and the run record lists any that changed.
+
+Every spare flop is clocked by ``pix_clk``. The ``cfg_clk`` domain holds only the register port's 47 crossing
+flops, which a control change does not add to, and a ``cfg_clk`` spare would need its own leaf of that tree.
+
+The chain stitch counts a spare flop like any other, so the seven ``pix_clk`` chains take 10,504 flops, 1,500 or
+1,501 each (1,477 or 1,478 in release 1.3), and the ``cfg_clk`` chain keeps its 47. A change that uses spare
+flops leaves every chain's length as it is.
+
+In equivalence and netlist checks an unused spare is a cell with no path to any output or register. A spare flop
+reads constant 0 and drives only the next flop's scan input, which functional mode does not select, and no
+register of the RTL is matched to it.
+
+Masks
+-----
+
+The spares are drawn in the base layers (wells, diffusion, implants, poly, contacts and ``li1``) like every other
+cell. A change that wires them in changes the contacts from ``li1`` to ``met1`` (``mcon``) and the metal and via
+layers that its new wires use. The ECO 2 plan gives those layers for its change.
