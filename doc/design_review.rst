@@ -464,3 +464,102 @@ to D13 are that review's findings. Runs of the derivative are named in the run t
      - low
      - Corrected in the plan.
      - Floorplan log of the derivative (macro places).
+
+Spares and ECO 2
+----------------
+
+The spare cell plan and the ECO 2 plan, as committed before the first layout with spares, were reviewed by a reader
+who had only the requirements, the description of revision 3, the spares and ECO 2 (function, spare kinds,
+connections, frozen masks and goals), and the two plans. The reader worked the spare kinds near the changed logic,
+wire length against setup and slew, hold and scan on the spare flops, the frame-start sampling, equivalence and the
+masks through them. The findings came back before the first layout with spares, and the module was changed before
+that layout (S2, S5). S1 to S12 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The force multiplexer sits on the ratio count's path into ``matrix_stage2`` with no slack budget in the
+       plan. A ``mux2_1`` 115 to 300 um away adds about 0.85 to 1.5 ns at the slow corner with aging.
+     - high
+     - The plan gives the derivative's signed-off slack on those four endpoints (+1.243 to +2.562 ns, release
+       1.3). The force multiplexers are assigned first, to the module nearest ``matrix_stage2``, with the count on
+       a data input and the held force on the select.
+     - The ECO's path estimate on the rewired database (ECO 2 run record); sign-off ``slack`` and the own aging
+       slack check on the ECO layout.
+   * - S2
+     - Slew of long new nets: a ``_1`` output reaches 0.75 ns at about 216 um of wire, and one ``buf_4`` a module
+       is too few.
+     - high
+     - Two ``buf_4`` a module. The assignment puts a spare buffer on a new net driven by a ``_1`` cell over
+       about 200 um.
+     - Sign-off ``electrical`` on the ECO layout.
+   * - S3
+     - Hold at ff on new paths between flops on different leaves: the shortest path (clock to output and one
+       multiplexer, about 0.27 ns) fails where the leaves differ by more than about 0.22 ns.
+     - medium
+     - The new flops' launch and capture are on the same balanced tree as the rest (skew 0.566 ns over the whole
+       die, far less between neighbouring leaves). A hold miss takes a spare buffer or another flop; the plan says
+       so.
+     - Sign-off ``slack`` (hold at ss and ff) on the ECO layout.
+   * - S4
+     - The reset of a used spare flop is not named; a wrong reset net would leave CONTROL's new fields out of a
+       domain's reset.
+     - medium
+     - Each new flop's ``RESET_B`` joins the net of the register that synthesis gives it, found by function like
+       every other cut net (the same net as its sibling's: ``phase``, ``frame_phase``, ``frame_phase_held``).
+     - Own ``reset_x`` on the ECO netlist; sign-off ``equiv`` and ``crossings``.
+   * - S5
+     - The and-or mapping needs seven ``and2`` and seven ``or2`` where six modules hold six of each.
+     - medium
+     - Two ``and2`` and two ``or2`` a module; the mapping may use NAND, NOR, AOI and OAI as well.
+     - ECO 2 run record (cells mapped by kind and the modules used).
+   * - S6
+     - The used spares keep their instance names, so registers of revision 3 meet differently named flops; the
+       plan said an unused spare has no path to a register, but its output drives the next flop's scan input.
+     - medium
+     - The plan's sentence is corrected. Both equivalence checks pair registers by function, not by name.
+     - Sign-off ``equiv`` on the ECO layout; the placed netlist's equivalence in CI.
+   * - S7
+     - One tie cell reaches about 44 pins.
+     - low
+     - None needed: ``conb_1`` allows 1.79 pF at the slow corner, the limits set no fanout bar, and the tie nets
+       carry no transition.
+     - Sign-off ``electrical`` on the derivative.
+   * - S8
+     - "via3 and met4 unchanged unless the router needs met4" cannot stand in a fixed [frozen] table; clock nets
+       on the lower layers must not be moved aside.
+     - medium
+     - ``via3`` and ``met4`` are frozen with ``via4`` and ``met5``: the ECO routes on ``met1`` to ``met3`` only,
+       with every clock net held, and antenna cures are layer changes within those layers.
+     - Sign-off ``frozen`` on the ECO layout; the per-layer GDS comparison of the hand-off.
+   * - S9
+     - The rerouted-net estimate leaves out the tie cell's second net per module and the reset nets.
+     - medium
+     - The plan counts every category and sets one goal.
+     - Sign-off ``goals`` (``nets_rerouted``) on the ECO layout.
+   * - S10
+     - The spares raise the placed density by about 0.95 points, while the plan said utilization does not move.
+     - low
+     - The plan states it: 60% of the synthesized netlist sets the core, and the spares bring the placed cells to
+       about 61%.
+     - Floorplan check of the derivative with spares.
+   * - S11
+     - The matrix-set copy follows the input frame start while the force follows the unmixing stage's first
+       pixel; with blanking shorter than the pipeline the last rows of a frame would meet the new set with the old
+       force.
+     - low
+     - None in the design: the copy's delay is revision 1's, set so that the previous frame has left the unmixing
+       stage at the specification's minimum blanking, and the force changes nothing there.
+     - Bench run with a force and a COMMIT in the same frame (revision 3's bench).
+   * - S12
+     - The plan writes the clamp for 10 matrices where the requirements plan 8.
+     - low
+     - The plan states that the design is built with 10 stored matrices and gives the clamp as NUM_MATRICES - 1.
+     - Bench runs over indices 10 to 15.

@@ -13,8 +13,9 @@ Calibrating the crosstalk matrices on a test chart needs one stored matrix appli
 IR/G ratio selection cannot guarantee. CONTROL (0x04) gains MATRIX_FORCE (bit 2) and MATRIX_INDEX (bits 7:4),
 which reset to 0 and read back as written. Like BAYER_PHASE they are frame configuration: the stream input samples
 them at the frame start, and the unmixing stage holds them from the frame's first pixel on. With MATRIX_FORCE at
-1 the unmixing stage applies active matrix MATRIX_INDEX to every pixel of the frame, and an index of 10 or more
-selects matrix 9. VERSION reads 0x030A. Ports, other registers, stream timing, throughput and latency do not
+1 the unmixing stage applies active matrix MATRIX_INDEX to every pixel of the frame, and an index of
+NUM_MATRICES or more selects matrix NUM_MATRICES - 1 (the design is built with 10 stored matrices, so 10 to 15
+select matrix 9). VERSION reads 0x030A. Ports, other registers, stream timing, throughput and latency do not
 change.
 
 ================  ==========================================================================================
@@ -58,16 +59,20 @@ Mapping onto spare kinds
 
 The cone's gates are written as a small module whose inputs are the cut nets and the new flops' outputs, and
 synthesis maps it again with only the spare kinds allowed (the spare cell plan, section Kinds). The 15 new
-registers go one to one onto spare flops. Expected from the RTL: 15 multiplexers for the load enables, 4 for the
+registers go one to one onto spare flops. Each new flop's reset pin joins the reset net that synthesis gives its
+register, found by function like every other cut net, so it is the net of its neighbour (``phase``,
+``frame_phase`` or ``frame_phase_held``). Expected from the RTL: 15 multiplexers for the load enables, 4 for the
 force, about 4 gates for the clamp and about 10 for the read-back and VERSION terms. The run record gives the
 mapped count by kind.
 
 Assignment
 ----------
 
-Flops are assigned first, each to the nearest free spare flop to the pins it connects to. Every gate then takes
-the nearest free spare of its kind to the centroid of its connected pins, with the places of gates that connect
-only to other new gates found by iteration. The register block, the stream input's frame logic and the
+The four force multiplexers are assigned first, to the module nearest ``matrix_stage2``, and flops next, each to
+the nearest free spare flop to the pins it connects to. Every other gate then takes the nearest free spare of its
+kind to the centroid of its connected pins, with the places of gates that connect only to other new gates found
+by iteration. A new net that a ``_1`` output would drive over more than about 200 um gets one of the module's
+two ``buf_4``. The register block, the stream input's frame logic and the
 unmixing stage's selection lie within about 200 um of each other in the derivative, and six spare modules (24
 flops, 24 multiplexers) lie within 300 um of them on the planned places, so the cone needs no spare from far
 away.
@@ -77,8 +82,11 @@ New paths
 
 The new paths are short register-to-register paths in ``pix_clk``: the CONTROL write into the new flops, the
 frame-start and first-pixel loads, the read-back into ``held_rdata`` and the force multiplexer into
-``matrix_stage2``. The last is the only one on an existing critical path: it adds a multiplexer after the
-ratio's threshold count. Each is estimated at the slow corner with the 4% aging derate on the rewired database,
+``matrix_stage2``. The last is the only one on an existing path of note: it adds a multiplexer after the
+ratio's threshold count. On release 1.3's signed-off parasitics, with the aging derate, the four
+``matrix_stage2`` inputs have +1.243, +1.419, +1.336 and +2.562 ns of setup slack. A ``mux2_1`` 125 um away
+(the nearest planned module) with its two wires adds about 0.85 ns, so the count goes to a data input, the held
+force to the select, and the multiplexer stays with the nearest module. Each is estimated at the slow corner with the 4% aging derate on the rewired database,
 with the new nets' wires estimated from placement, and the estimate is given in the run record.
 
 No cell can be added, so a slew, setup or hold miss can be mended only with a spare buffer on the net or with
@@ -98,12 +106,13 @@ wells, diffusion, implants, poly,   unchanged (the [frozen] table's base_layers)
 contacts, ``li1``
 ``mcon``, ``met1``, ``via``,        change: the new wires and the access to the spares' pins
 ``met2``, ``via2``, ``met3``
-``via3``, ``met4``                  unchanged, unless the router needs ``met4`` for a new net (the run
-                                    record says which)
+``via3``, ``met4``                  unchanged: clock branches and the long signal wires
 ``via4``, ``met5``                  unchanged: supply straps and the clock trunk
 ==================================  ===================================================================
 
-The clock tree, the pins, their order and the outline are kept as well.
+The ECO routes on ``met1`` to ``met3`` with every clock net held, so ``via3`` and ``met4`` stay with ``via4`` and
+``met5`` in the [frozen] table. An antenna violation on a new net is cured by a change of layer within those three
+layers, since no diode can be added. The clock tree, the pins, their order and the outline are kept as well.
 
 Goals
 -----
@@ -114,15 +123,17 @@ count every net whose wiring changes:
 ================================================  =========  ==========================================
 Nets                                              Planned    Counted from
 ================================================  =========  ==========================================
-new nets between mapped spares                    about 40   the mapped cone
-spare tie nets whose pins change                  about 8    the modules used
-existing nets that gain or lose a pin             about 35   cut nets, register inputs, enables
-nets of logic that the change leaves dead         about 5    the old drivers of changed inputs
-neighbours that the router moves aside            about 45   ECO 1's share (61 for 130 new nets)
-total                                             about 133
+outputs of mapped gates and buffers               40         the cone's gates (about 34) and buffers
+outputs of the new flops                          15         one net each
+spare tie nets whose pins change                  12         six modules, low and high
+existing nets that gain or lose a pin             30         cut nets, register inputs, enables
+reset nets that gain the new flops                3          one for each sibling
+nets of logic that the change leaves dead         5          the old drivers of changed inputs
+neighbours that the router moves aside            45         ECO 1's share (61 for 130 new nets)
+total                                             150
 ================================================  =========  ==========================================
 
-The goal is set from the mapped cone before the route and stated in the run record.
+The goal is 150 routed nets.
 
 Dead logic
 ----------

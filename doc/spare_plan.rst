@@ -37,7 +37,7 @@ gates of a register read, and a buffer for a long new net.
      - decoding
    * - AND, OR
      - ``and2_1``, ``or2_1``
-     - 1 each
+     - 2 each
      - read multiplexer terms
    * - inverter
      - ``inv_2``
@@ -53,7 +53,7 @@ gates of a register read, and a buffer for a long new net.
      - compare, parity
    * - buffer
      - ``buf_4``
-     - 1
+     - 2
      - long new net, slew
    * - tie
      - ``conb_1``
@@ -69,9 +69,10 @@ Count
 -----
 
 Release 1.3's final layout holds 48,373 standard cells apart from taps, fill and diodes. We take 40 modules of
-20 cells and a tie cell, 840 cells in all: 1.7% of that count, with 160 flops. The cells take 9,409 um², 1.6% of the
-layout's 597,317 um² of standard cells, so the core's 60% starting utilization does not move and the die stays
-the same.
+23 cells and a tie cell, 960 cells in all: 2.0% of that count, with 160 flops. The cells take 10,210 um², 1.7% of
+the layout's 597,317 um² of standard cells. The core is still sized from the synthesized netlist at 60%, so the
+outline and the die stay as they are, and the spares bring the placed standard cells and macros to about 61% of
+the core.
 
 Places
 ------
@@ -126,9 +127,10 @@ The chain stitch counts a spare flop like any other, so the seven ``pix_clk`` ch
 1,501 each (1,477 or 1,478 in release 1.3), and the ``cfg_clk`` chain keeps its 47. A change that uses spare
 flops leaves every chain's length as it is.
 
-In equivalence and netlist checks an unused spare is a cell with no path to any output or register. A spare flop
-reads constant 0 and drives only the next flop's scan input, which functional mode does not select, and no
-register of the RTL is matched to it.
+In equivalence and netlist checks an unused spare gate is a cell with no path to any output or register. An unused
+spare flop reads constant 0, and its output drives only the next flop's scan input, which functional mode does
+not select, so no output or register of the RTL depends on it. Both equivalence checks pair registers by function,
+so a spare flop that a change uses is matched to its register of the new RTL although it keeps its own name.
 
 Masks
 -----

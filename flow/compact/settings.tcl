@@ -62,7 +62,7 @@ set clock_eco_guard 0.12
 set clock_sram_delay_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
   sky130_fd_sc_hd__clkdlybuf4s25_2}
 
-# Spare cells for metal-only changes (doc/spare_plan.rst): 40 modules of 20 cells and a tie cell, one in every
+# Spare cells for metal-only changes (doc/spare_plan.rst): 40 modules of 23 cells and a tie cell, one in every
 # 400 um bin of the core that holds logic and the rest by logic area
 set spare_modules 40
 set spare_bin 400.0
@@ -81,7 +81,7 @@ set spare_kinds {
   xor2 sky130_fd_sc_hd__xor2_1
   buf sky130_fd_sc_hd__buf_4
 }
-set spare_counts {ff 4 mux2 4 nand2 2 nor2 2 and2 1 or2 1 inv 2 aoi21 1 oai21 1 xor2 1 buf 1}
+set spare_counts {ff 4 mux2 4 nand2 2 nor2 2 and2 2 or2 2 inv 2 aoi21 1 oai21 1 xor2 1 buf 2}
 
 # Leaf slew limit of the trim at the slow corner. Release 1.3's 0.23 ns came out at 149.0 ps at the typical corner's
 # register clock pins, 1 ps under the 150 ps limit; 0.22 ns aims at about 143 ps.

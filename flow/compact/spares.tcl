@@ -1,5 +1,6 @@
 # Spare cells for metal-only changes, added after global placement. The modules stand where the placed logic is
-# densest and in every bin of the core that holds logic (flow/spare_sites.py). Inputs are tied, outputs left open.
+# densest and in every bin of the core that holds logic (flow/spare_sites.py). Inputs are tied, outputs left open,
+# and the scan inputs wait for the chain stitch.
 # The flops take pix_clk and scan_en like every other flop, so the tree builder clocks them as balanced sinks and
 # the chain stitch puts them on the pix_clk chains; they stay free, since the tree builder stops on a flop it may
 # not touch. Every other spare cell and the tie nets are held from repair.
@@ -56,6 +57,7 @@ while {[gets $sites line] >= 0} {
           CLK {$iterm connect $clock_net}
           SCE {$iterm connect $enable_net}
           RESET_B - SET_B {$iterm connect $high}
+          SCD {}
           default {$iterm connect $low}
         }
       }
