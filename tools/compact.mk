@@ -14,8 +14,9 @@ COMPACT_LEVEL = LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) LAYOUT_NETLIST=$(ECO_SYNTH_DIR)
 	LAYOUT_LEVEL_SETTINGS=flow/compact/settings.tcl LAYOUT_LEVEL_SCRIPTS=flow/compact LAYOUT_CPUS=$(COMPACT_CPUS) \
 	VIEWS_DIR=$(COMPACT_VIEWS_DIR) CHECK_SPEF_DIR=$(COMPACT_SIGNOFF_DIR)/parasitics
 
-# The placement stage adds the spare cells
-$(COMPACT_LAYOUT_DIR)/4_place.odb: $(call stamp,flow/compact/spares.tcl flow/spare_sites.py)
+# The detailed placement adds the spare cells, and the trial tree stage runs the frozen one without them
+$(COMPACT_LAYOUT_DIR)/6_detail_place.odb: $(call stamp,flow/compact/spares.tcl flow/spare_sites.py)
+$(COMPACT_LAYOUT_DIR)/7_trial_cts.odb: $(call stamp,flow/7_trial_cts.tcl flow/compact/spare_clock.tcl)
 
 .PHONY: compact-lock compact-place compact-trial compact-route compact-gds compact-views compact-early compact-equivalence \
 	compact-signoff compact-checks compact-checks-clock compact-check-floorplan compact-picture compact-reports \
