@@ -16,11 +16,15 @@ check_placement -verbose
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Parasitics of the routed wires at the slow corner, with the sign-off's extraction rules, and with the clock nets
-# above the leaves as the widening passes will draw them. Extracted as routed, the stretches that the router
-# narrowed read at the default width, and release 1.3's final layout came out 34 ps over this stage's slew estimate
-# at a hub (clock_level3_11) that feeds 862 um of such wire. The drawn copy is extracted in a session of its own,
-# since it only serves the estimate.
+# Parasitics of the routed wires at the slow corner, with the sign-off's extraction rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [dict get $corner_rc_rules slow]
+write_spef $result_dir/10_detail_route.slow.spef
+
+# The same with the clock nets above the leaves as the widening passes will draw them, for the slew of their
+# drivers. Extracted as routed, the stretches that the router narrowed read at the default width, and release
+# 1.3's final layout came out 34 ps over this stage's slew estimate at a hub (clock_level3_11) that feeds 862 um of
+# such wire. The drawn copy is extracted in a session of its own, since it only serves that estimate.
 write_def $result_dir/10_detail_route.routed.def
 set trunk_list [open $result_dir/10_detail_route.trunk_nets w]
 foreach net [concat {*}[dict values [trunk_nets]]] {
@@ -30,9 +34,9 @@ close $trunk_list
 exec python3 flow/widen_trunk.py $result_dir/10_detail_route.routed.def $result_dir/10_detail_route.drawn.def \
   $result_dir/10_detail_route.trunk_nets $result_dir/10_detail_route.drawn_long.nets $clock_stub_limit >@ stdout
 set ::env(EXTRACT_DEF) $result_dir/10_detail_route.drawn.def
-set ::env(EXTRACT_SPEF) $result_dir/10_detail_route.slow.spef
+set ::env(EXTRACT_SPEF) $result_dir/10_detail_route.drawn.slow.spef
 exec [info nameofexecutable] -exit flow/compact/extract_drawn.tcl > $result_dir/logs/10_extract_drawn.log 2>@1
-read_spef -corner slow $result_dir/10_detail_route.slow.spef
+read_spef -corner slow $result_dir/10_detail_route.drawn.slow.spef
 set_propagated_clock [all_clocks]
 
 # The stronger cell that each weakened cell came from, by undoing the trim's steps
@@ -94,7 +98,29 @@ foreach inst [$block getInsts] {
 }
 set sram_leaves [lsort -unique $sram_leaves]
 
+# Weakened drivers above the leaves whose slew on the drawn wires passes the limit get their cells back first;
+# the arrivals that the rounds below balance are then read on the wires as routed, on which the skew goals were set
 set restored {}
+for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
+  set chosen {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_level* [$inst getName]] && [weakened $inst]
+        && [get_property [get_pins [$inst getName]/Y] slew_max] > $clock_eco_slew} {
+      lappend chosen $inst
+    }
+  }
+  foreach inst $chosen {
+    set master [[$inst getMaster] getName]
+    $inst swapMaster [$db findMaster [strongest $master]]
+    lappend restored [list [$inst getName] $master [strongest $master]]
+  }
+  puts "clock eco on drawn wires, round $round: [llength $chosen] drivers above the leaves given their cells back"
+  if {[llength $chosen] == 0} {
+    break
+  }
+}
+read_spef -corner slow $result_dir/10_detail_route.slow.spef
+
 for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
   set found [arrivals]
   set earliest [tcl::mathfunc::min {*}[lmap entry $found {lindex $entry 1}]]
@@ -115,6 +141,14 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
     if {[string match clock_level* [$inst getName]] && [weakened $inst]} {
       set output [get_pins [$inst getName]/Y]
       if {[get_property $output slew_max] > $clock_eco_slew} {
+        dict set chosen $inst 1
+      }
+    }
+    # The trim judged leaf slew on global routes; a weakened leaf driver that the routed wires put over its limit
+    # (the typical corner's 150 ps at the register pins follows from it) gets its cell back too
+    if {([string match clock_leaf_* [$inst getName]] || [$inst findITerm GCLK] ne "NULL") && [weakened $inst]} {
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getMTerm] : [continue]}}] 0]
+      if {[get_property [get_pins [$inst getName]/[$output getName]] slew_max] > $clock_leaf_slew} {
         dict set chosen $inst 1
       }
     }

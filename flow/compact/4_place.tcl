@@ -1,6 +1,6 @@
 # Global placement, timing-driven, as the frozen level's stage. Column C's paired channel keeps its partial
 # blockage only through global placement: the detailed placement's check counts the fixed taps under it as
-# overlaps, so it is removed once the cells have their places. The spare cells are added after global placement.
+# overlaps, so it is removed once the cells have their places.
 source flow/settings.tcl
 load_stage 3_scan_swap
 
@@ -16,8 +16,6 @@ foreach blockage [$block getBlockages] {
   }
 }
 puts "partial blockages removed after global placement: $removed"
-
-source flow/compact/spares.tcl
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

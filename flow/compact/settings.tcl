@@ -86,3 +86,4 @@ set spare_counts {ff 4 mux2 4 nand2 2 nor2 2 and2 2 or2 2 inv 2 aoi21 1 oai21 1 
 # Leaf slew limit of the trim at the slow corner. Release 1.3's 0.23 ns came out at 149.0 ps at the typical corner's
 # register clock pins, 1 ps under the 150 ps limit; 0.22 ns aims at about 143 ps.
 set clock_leaf_slew 0.22
+
