@@ -3,6 +3,7 @@
 netlist already computes the same function."""
 
 import argparse
+import fnmatch
 import json
 import random
 import re
@@ -20,8 +21,15 @@ MASK = (1 << PATTERNS) - 1
 # signatures can meet by chance. The final netlist is proved equal to the new one after the stage.
 RARE = 64
 
-# Cell that takes the complement of a layout net
+# Cell that takes the complement of a layout net, and the multiplexer of a rectified input
 INVERTER = "sky130_fd_sc_hd__inv_1"
+MULTIPLEXER = "sky130_fd_sc_hd__mux2_1"
+
+# Nets of the old cone, nearest the register first, tried as the point of an inner rectification. A register
+# read shows its new bits in few patterns (30 of 65,536 for a CONTROL read), so the term that an inner
+# rectification adds is matched on fewer ones than RARE.
+INNER_CANDIDATES = 60
+INNER_RARE = 16
 
 # Scan enable and test mode take random values like other inputs, so that a net behind the reset bypass is
 # never taken for the synchronizer output in front of it
@@ -164,6 +172,13 @@ def main():
     parser.add_argument("--prefix", default="eco1_", help="prefix of new cell and net names")
     parser.add_argument("--out", required=True, help="patch as JSON")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares", help="pattern of spare cells of the layout, which the new netlist lacks")
+    parser.add_argument("--rectify", action="store_true",
+                        help="keep the old cone of a changed input where a multiplexer or one added term mends it")
+    parser.add_argument("--frozen-def", help="DEF whose nets with wire on via3 or above are never a point of an "
+                        "inner rectification, since that net loses a pin and is routed again")
+    parser.add_argument("--equivalents", action="store_true",
+                        help="list the layout nets equal to each cut net, and its complement, for a choice by distance")
     arguments = parser.parse_args()
 
     cells = read_liberty_cells(arguments.liberty)
@@ -181,7 +196,8 @@ def main():
     new_registers = sorted(set(synth_registers) - set(layout_registers))
     # Clock gates are copied by the clock tree, so only flops and macros must pair
     removed_registers = sorted(name for name in set(layout_registers) - set(synth_registers)
-                               if not cells[layout.netlist.instances[layout_registers[name]][0]]["clock_gate"])
+                               if not cells[layout.netlist.instances[layout_registers[name]][0]]["clock_gate"]
+                               and not (arguments.spares and fnmatch.fnmatchcase(name, arguments.spares)))
     if removed_registers:
         raise SystemExit(f"registers removed by the change are not handled: {removed_registers[:10]}")
     changed = []
@@ -200,11 +216,13 @@ def main():
 
     # Every net of the layout by signature; complements are reached through a new inverter
     by_signature = {}
+    equal_nets = {}
     for net in list(layout.drivers) + list(layout.inputs):
         signature = layout.signature(net)
         if not RARE <= bin(signature).count("1") <= PATTERNS - RARE:
             continue
         by_signature.setdefault(signature, net)
+        equal_nets.setdefault(signature, []).append(net)
 
     # Copy gates of the new netlist from each changed pin back to nets that the layout already has
     cells_added = []
@@ -248,10 +266,244 @@ def main():
                                 "pins": connections, "from": name})
         return mapped[net]
 
+    # Rectification: where a changed input equals its old net while one new register reads 0, the new input is a
+    # multiplexer on that register between the old net and a function of new registers alone, and the old cone
+    # stays in use
+    def new_leaves(net):
+        found = set()
+        stack = [synth.netlist.net(net)]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen or current not in synth.drivers:
+                continue
+            seen.add(current)
+            name, _ = synth.drivers[current]
+            cell, pins = synth.netlist.instances[name]
+            if synth.is_register(cell):
+                if Design.base(name) in new_registers:
+                    found.add(current)
+                continue
+            for input_pin, bits in pins.items():
+                if bits and cells[cell]["pins"].get(input_pin, (None,))[0] == "input":
+                    stack.append(synth.netlist.net(bits[0]))
+        return sorted(found)
+
+    def cofactor(net, fixed):
+        saved = synth.signatures, synth.leaf
+        synth.signatures = {}
+        synth.leaf = lambda key: fixed[key] if key in fixed else saved[1](key)
+        try:
+            return synth.signature(net)
+        finally:
+            synth.signatures, synth.leaf = saved
+
+    def leaf_key(net):
+        name, _ = synth.drivers[net]
+        return ("register", Design.base(name), "Q")
+
+    def truth_table(signature, inputs):
+        """Minterms of a signature over leaf signatures, or None where it depends on more."""
+        minterms = []
+        for index in range(1 << len(inputs)):
+            care = MASK
+            for bit, leaf_signature in enumerate(inputs):
+                care &= leaf_signature if index >> bit & 1 else MASK & ~leaf_signature
+            if care == 0:
+                return None
+            if signature & care == care:
+                minterms.append(index)
+            elif signature & care:
+                return None
+        return minterms
+
+    rectified = {}
+    for register, pin in changed if arguments.rectify else []:
+        net = synth_pins[(register, pin)]
+        old = layout.signature(layout_pins[(register, pin)])
+        leaves = [candidate for candidate in new_leaves(net)
+                  if synth.drivers[candidate][1] == "Q"]
+        for select in leaves:
+            if cofactor(net, {leaf_key(select): 0}) != old:
+                continue
+            others = [leaf for leaf in leaves if leaf != select]
+            selected = cofactor(net, {leaf_key(select): MASK})
+            minterms = truth_table(selected, [synth.signature(leaf) for leaf in others]) if len(others) <= 6 else None
+            if minterms is None:
+                continue
+            if not minterms:
+                term = "1'b0"
+            elif len(minterms) == 1 << len(others):
+                term = "1'b1"
+            else:
+                term = " | ".join("(" + " & ".join(("" if index >> bit & 1 else "~") + f"I{bit}"
+                                                   for bit in range(len(others))) + ")" for index in minterms)
+            function_net = f"{arguments.prefix}n{len(nets_added)}"
+            nets_added.append(function_net)
+            function_pins = {f"I{bit}": map_net(leaf) for bit, leaf in enumerate(others)}
+            function_pins["Y"] = function_net
+            cells_added.append({"name": f"{arguments.prefix}g{len(cells_added)}", "function": term,
+                                "pins": function_pins, "from": f"{register}/{pin} forced"})
+            output = f"{arguments.prefix}n{len(nets_added)}"
+            nets_added.append(output)
+            cells_added.append({"name": f"{arguments.prefix}g{len(cells_added)}", "master": MULTIPLEXER,
+                                "pins": {"A0": layout_pins[(register, pin)], "A1": function_net,
+                                         "S": map_net(select), "X": output},
+                                "from": f"{register}/{pin} rectified"})
+            rectified[(register, pin)] = output
+            break
+
+    frozen_wire = set()
+    if arguments.frozen_def:
+        net = None
+        with open(arguments.frozen_def) as source:
+            for line in source:
+                match = re.match(r"\s*-\s+(\S+)", line)
+                if match:
+                    net = match.group(1).replace("\\", "")
+                if net is not None and re.search(r"\b(met4|met5|M3M4_PR\w*|M4M5_PR\w*|via3_\w+|via4_\w+)\b", line):
+                    frozen_wire.add(net)
+                if ";" in line:
+                    net = None
+
+    # Rectification inside the old cone: a net R of the layout, read only on the way to the changed input, whose
+    # loads take R | (select & Y) or R & ~(select & Y) instead, where Y is a net of the layout (or its complement)
+    # and select a new register at whose 0 the input keeps its old function (or no select at all). The rest of
+    # the old cone stays as it is.
+    output_nets = set(layout.outputs.values())
+    layout_nets = [(name, layout.signatures[name]) for name in list(layout.drivers) + list(layout.inputs)
+                   if name in layout.signatures]
+
+    def output_pins(cell):
+        return [pin for pin, (direction, _) in cells[cell]["pins"].items() if direction == "output"]
+
+    def reach(net, target):
+        """Nets that a net reaches through gates, or None if it reaches a register pin other than target."""
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            if current in output_nets or len(seen) > 400:
+                return None
+            seen.add(current)
+            for instance, load_pin in layout.loads.get(current, []):
+                cell, pins = layout.netlist.instances[instance]
+                if layout.is_register(cell):
+                    if (instance, load_pin) != target:
+                        return None
+                    continue
+                for output in output_pins(cell):
+                    if pins.get(output):
+                        stack.append(layout.netlist.net(pins[output][0]))
+        return seen
+
+    def with_net(top, net, value):
+        saved = layout.signatures
+        layout.signatures = {net: value}
+        try:
+            return layout.signature(top)
+        finally:
+            layout.signatures = saved
+
+    # Nets that an accepted rectification changes, and the nets that its new term reads: a later one may neither
+    # read the first nor change the second
+    changed_by_inner = set()
+    read_by_inner = set()
+
+    def inner_rectify(register, pin):
+        synth_net = synth_pins[(register, pin)]
+        old_net = layout_pins[(register, pin)]
+        old = layout.signature(old_net)
+        target = (layout_registers[register], pin)
+        selects = [None] + [leaf for leaf in new_leaves(synth_net) if synth.drivers[leaf][1] == "Q"]
+        candidates = []
+        queue = [old_net]
+        while queue and len(candidates) < INNER_CANDIDATES:
+            net = queue.pop(0)
+            if net in candidates:
+                continue
+            candidates.append(net)
+            if net in layout.drivers:
+                cell, pins = layout.netlist.instances[layout.drivers[net][0]]
+                if not layout.is_register(cell):
+                    queue += [layout.netlist.net(bits[0]) for input_pin, bits in pins.items()
+                              if bits and cells[cell]["pins"].get(input_pin, (None,))[0] == "input"]
+        for select in selects:
+            if select is None:
+                wanted, care = synth.signature(synth_net), MASK
+            else:
+                if cofactor(synth_net, {leaf_key(select): 0}) != old:
+                    continue
+                wanted, care = cofactor(synth_net, {leaf_key(select): MASK}), synth.signature(select)
+            for net in candidates:
+                if net in frozen_wire:
+                    continue
+                reached = reach(net, target)
+                if reached is None or reached & read_by_inner:
+                    continue
+                value = layout.signature(net)
+                low = with_net(old_net, net, 0)
+                high = with_net(old_net, net, MASK)
+                seen = low ^ high
+                if (wanted ^ low) & ~seen & care:
+                    continue
+                needed = MASK & ~(wanted ^ high) & seen & care
+                for form, region, goal in (("or", seen & care & ~value, needed),
+                                           ("and", seen & care & value, MASK & ~needed)):
+                    if form == "or" and value & seen & care & ~needed:
+                        continue
+                    if form == "and" and ~value & seen & care & needed:
+                        continue
+                    goal &= region
+                    if bin(goal).count("1") < INNER_RARE or bin(region & ~goal).count("1") < RARE:
+                        continue
+                    for other, signature in layout_nets:
+                        if other in reached or other in changed_by_inner:
+                            continue
+                        if signature & region == goal:
+                            term = "I2"
+                        elif ~signature & region == goal:
+                            term = "~I2"
+                        else:
+                            continue
+                        term = f"(I1 & {term})" if select is not None else term
+                        function = f"I0 | {term}" if form == "or" else f"I0 & ~{term}"
+                        changed_by_inner.update(reached)
+                        read_by_inner.update({net, other})
+                        return net, select, other, function
+        return None
+
+    inner = {}
+    for register, pin in changed if arguments.rectify else []:
+        if (register, pin) in rectified:
+            continue
+        found = inner_rectify(register, pin)
+        if found is None:
+            continue
+        net, select, other, function = found
+        output = f"{arguments.prefix}n{len(nets_added)}"
+        nets_added.append(output)
+        pins = {"I0": net, "I2": other, "Y": output}
+        if select is not None:
+            pins["I1"] = map_net(select)
+        cells_added.append({"name": f"{arguments.prefix}g{len(cells_added)}", "function": function, "pins": pins,
+                            "from": f"{register}/{pin} rectified at {net}"})
+        inner[(register, pin)] = [
+            {"instance": instance, "pin": load_pin, "net": output, "old_net": net}
+            for instance, load_pin in layout.loads.get(net, [])
+            if output_pins(layout.netlist.instances[instance][0])
+            or layout.is_register(layout.netlist.instances[instance][0])]
+
     reconnect = []
     for register, pin in changed:
+        if (register, pin) in inner:
+            reconnect += inner[(register, pin)]
+            continue
         net = synth_pins[(register, pin)]
-        reconnect.append({"instance": layout_registers[register], "pin": pin, "net": map_net(net),
+        new_net = rectified[(register, pin)] if (register, pin) in rectified else map_net(net)
+        reconnect.append({"instance": layout_registers[register], "pin": pin, "net": new_net,
                           "old_net": layout_pins[(register, pin)]})
 
     registers_added = []
@@ -279,6 +531,16 @@ def main():
         "nets_added": nets_added,
         "patterns": PATTERNS,
     }
+    if arguments.equivalents:
+        used = set()
+        for cell in cells_added + registers_added:
+            used.update(net for net in cell["pins"].values() if isinstance(net, str))
+        used = {net for net in used if net in layout.signatures}
+        patch["complement_nets"] = {net: by_signature[MASK & ~layout.signatures[net]] for net in sorted(used)
+                                    if MASK & ~layout.signatures[net] in by_signature}
+        used.update(patch["complement_nets"].values())
+        patch["equivalent_nets"] = {net: equal_nets[layout.signatures[net]] for net in sorted(used)
+                                    if len(equal_nets.get(layout.signatures[net], [])) > 1}
     Path(arguments.out).write_text(json.dumps(patch, indent=1) + "\n")
 
     # The same patch as Tcl lists for the edit stage, with names as the database keeps them: brackets that are
@@ -298,7 +560,8 @@ def main():
     lines = ["# Generated by flow/eco_cones.py; do not edit."]
     lines.append("set eco_nets_added {" + " ".join(word(net) for net in nets_added) + "}")
     lines.append("set eco_cells_added {")
-    lines += [f"  {{{word(cell['name'])} {cell['master']} {{{pin_list(cell['pins'])}}}}}" for cell in cells_added]
+    lines += [f"  {{{word(cell['name'])} {cell.get('master', '')} {{{pin_list(cell['pins'])}}}}}"
+              for cell in cells_added]
     lines.append("}")
     lines.append("set eco_registers_added {")
     lines += [f"  {{{word(register['name'])} {register['master']} {{{pin_list(register['pins'])}}}}}"
