@@ -33,3 +33,61 @@ eco2-bench: eco2-sources
 # Constraints on the synthesized netlist
 eco2-early: eco2-synth
 	$(SIGNOFF) run $(ECO2_CONFIG) --early $(ECO2_SYNTH_DIR)/$(TOP).v -j $(SIGNOFF_CORES) --out build/signoff/eco2_early
+
+# The ECO layout's GDS, views, whole sign-off and own checks come from the frozen rules, pointed at its folders;
+# the stages that make it are in tools/eco2_layout.mk
+include tools/eco2_layout.mk
+
+ECO2_VIEWS_DIR = $(ECO2_DIR)/views
+ECO2_VIEW_LEVEL = LAYOUT_DIR=$(ECO2_LAYOUT_DIR) LAYOUT_FINAL_STAGE=$(ECO2_FINAL_STAGE) VIEWS_DIR=$(ECO2_VIEWS_DIR) \
+	CHECK_SPEF_DIR=$(ECO2_SIGNOFF_DIR)/parasitics LAYOUT_LEVEL_SETTINGS=flow/compact/settings.tcl
+
+.PHONY: eco2-gds eco2-views eco2-signoff eco2-checks eco2-checks-clock eco2-check-floorplan eco2-check-chains
+
+eco2-gds: eco2-layout
+	$(MAKE) $(ECO2_VIEW_LEVEL) layout-gds
+
+eco2-views: eco2-gds
+	$(MAKE) $(ECO2_VIEW_LEVEL) views
+
+# The whole sign-off of the ECO layout and the project's own checks on it; the checks run even when the sign-off
+# fails, and any failure fails the target
+eco2-signoff: eco2-sources eco2-views
+	status=0; \
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO2_SIGNOFF_DIR) || status=1; \
+	$(MAKE) eco2-checks || status=1; \
+	$(MAKE) eco2-checks-clock || status=1; \
+	$(MAKE) eco2-check-floorplan || status=1; \
+	$(MAKE) eco2-check-chains || status=1; \
+	exit $$status
+
+eco2-checks:
+	CHECK_OUT=$(ECO2_CHECK_DIR) CHECK_DESIGN=eco/kiowa_rgbir_eco2.json \
+	  CHECK_NETLIST=$(ECO2_VIEWS_DIR)/$(LAYOUT_TOP).v CHECK_DEF=$(ECO2_LAYOUT_DIR)/$(LAYOUT_TOP).def \
+	  CHECK_SPEF_DIR=$(ECO2_SIGNOFF_DIR)/parasitics LAYOUT_LEVEL_SETTINGS=flow/compact/settings.tcl \
+	  LAYOUT_DIR=$(ECO2_LAYOUT_DIR) scripts/checks/run_all.sh
+
+eco2-checks-clock:
+	@mkdir -p $(ECO2_CHECK_DIR)
+	LAYOUT_DIR=$(ECO2_LAYOUT_DIR) LAYOUT_LEVEL_SETTINGS=flow/compact/settings.tcl \
+	  CLOCK_REPORT_STAGE=$(ECO2_FINAL_STAGE) CLOCK_REPORT_SINKS='spare_*_ff_*' \
+	  CLOCK_REPORT_SPEF=$(ECO2_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef \
+	  taskset -c $(COMPACT_CPUS) $(LAYPNR) -exit scripts/clock_report.tcl > $(ECO2_CHECK_DIR)/clock_report.log 2>&1; \
+	  status=$$?; grep -E '^(parasitics|pix_clk|cfg_clk|FAIL)|clock report|stages to' $(ECO2_CHECK_DIR)/clock_report.log; \
+	  exit $$status
+
+eco2-check-floorplan:
+	@mkdir -p $(ECO2_CHECK_DIR)
+	LAYOUT_DIR=$(ECO2_LAYOUT_DIR) LAYOUT_LEVEL_SETTINGS=flow/compact/settings.tcl CHECK_STAGE=$(ECO2_FINAL_STAGE) \
+	  CHECK_SYNTH_CELL_AREA=$$(sed -n 's/^synthesized cells \([0-9.]*\) um2.*/\1/p' $(COMPACT_LAYOUT_DIR)/logs/1_floorplan.log) \
+	  taskset -c $(COMPACT_CPUS) $(LAYPNR) -exit scripts/check_floorplan.tcl > $(ECO2_CHECK_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|     )|floorplan check' $(ECO2_CHECK_DIR)/check_floorplan.log; exit $$status
+
+# The scan flush's chain lengths equal the derivative's, and every spare flop that the ECO uses is on a chain
+eco2-check-chains:
+	@test -f $(COMPACT_CHECK_DIR)/scan_shift.log || { echo "chains: no scan flush of the derivative"; exit 1; }
+	@test -f $(ECO2_CHECK_DIR)/scan_shift.log || { echo "chains: no scan flush of the ECO layout"; exit 1; }
+	@test -f $(ECO2_LAYOUT_DIR)/eco2_rewire.spares || { echo "chains: no list of used spares"; exit 1; }
+	$(PYTHON) scripts/check_chains.py --derivative $(COMPACT_CHECK_DIR)/scan_shift.log \
+	  --eco $(ECO2_CHECK_DIR)/scan_shift.log --netlist $(ECO2_VIEWS_DIR)/$(LAYOUT_TOP).v \
+	  --used $(ECO2_LAYOUT_DIR)/eco2_rewire.spares

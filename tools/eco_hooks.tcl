@@ -4,3 +4,8 @@
 proc setup_repair_by_sizing {} {
   return [list -sequence size]
 }
+
+# Option of detailed_route that cures antenna violations with metal bridges alone, adding no cell
+proc antenna_cure_by_metal {} {
+  return -bridge_antennas
+}
