@@ -111,15 +111,19 @@ eco-early: $(ECO_SYNTH_DIR)/$(TOP).v
 	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_SYNTH_DIR)/$(TOP).v -j $(SIGNOFF_CORES) --out build/signoff/eco1_early
 
 # Every check that runs on a landing, for the frozen level, then ECO 1, then the compact derivative (its lock, its
-# flow through placement with the floorplan check, the early sign-off on that placement and the equivalence of its
-# placed netlist with revision 2's RTL). Revision 2's bench and mutants run once, for both levels that share them.
+# flow through placement with the spares and the floorplan check, the early sign-off on that placement and the
+# equivalence of its placed netlist with revision 2's RTL), then revision 3 (its patch check, bench, mutants and
+# coverage, its synthesis with the equivalence proof, and the early sign-off on that netlist). Revision 2's bench
+# and mutants run once, for both levels that share them.
 ci: model-check cases-check kit bench synth equivalence layout-place equivalence-placed early eco-bench eco-early \
-	compact-lock compact-place compact-early compact-equivalence
+	compact-lock compact-place compact-early compact-equivalence eco2-bench eco2-equivalence eco2-early
 
-# Everything from a clean checkout to GDS and the hand-off views, for the frozen level, for ECO 1 on its database
-# and for the compact derivative, with the whole sign-off and the project's own checks of each level in turn. The
-# checks run even when a sign-off fails, and any failure fails the target.
-signoff: kit synth layout-place layout-gds views eco-sources eco-views compact-place compact-views
+# Everything from a clean checkout to GDS and the hand-off views, for the frozen level, for ECO 1 on its database,
+# for the compact derivative with its spares and for ECO 2 on the derivative's database, with the whole sign-off
+# and the project's own checks of each level in turn. The checks run even when a sign-off fails, and any failure
+# fails the target.
+signoff: kit synth layout-place layout-gds views eco-sources eco-views compact-place compact-views eco2-sources \
+		eco2-views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/kiowa_rgbir || status=1; \
 	scripts/checks/run_all.sh || status=1; \
@@ -128,6 +132,7 @@ signoff: kit synth layout-place layout-gds views eco-sources eco-views compact-p
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-checks-clock || status=1; \
 	$(MAKE) compact-signoff || status=1; \
+	$(MAKE) eco2-signoff || status=1; \
 	exit $$status
 
 clean:

@@ -77,54 +77,69 @@ the core.
 Places
 ------
 
-``flow/spare_sites.py`` derives the places from the derivative's global placement, the stage at which the spares
-are added (the stage is the same in the run with spares, since nothing ahead of it changes). It cuts the core into
-bins of about 400 um (7 by 5), gives every bin that holds logic one module, and gives the remaining modules to the
-bins in proportion to their logic area. A bin with several modules is cut into strips of equal logic area along
-its longer side. Each module stands on the logic cell nearest to the area centroid of its share, so that no module
-lands on an SRAM or in a channel.
+``flow/spare_sites.py`` derives the places from the derivative's legalized placement, the stage at which the
+spares are added. It cuts the core into bins of about 400 um (7 by 5), gives every bin that holds logic one module,
+and gives the remaining modules to the bins in proportion to their logic area. A bin with several modules is cut
+into strips of equal logic area along its longer side. Each module stands on the logic cell nearest to the area
+centroid of its share, so that no module lands on an SRAM or in a channel.
 
-.. list-table:: Spare places on release 1.3's global placement (flow/spare_sites.py, planned)
+.. list-table:: Spare places (flow/spare_sites.py)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - Figure
-     - Value
+     - Planned, on release 1.3's global placement
+     - Derivative with spares, on its legalized placement
    * - logic cells counted (tie cells left out)
      - 45,597
+     - 46,306
    * - bins with a module
      - 30 of 35
-   * - modules in the guided filter's bins (densest)
-     - up to 3 in one bin
+     - 28 of 35
    * - largest distance from a logic cell to the nearest module
      - 462 um (Manhattan), a buffer at the east edge
+     - 441 um, the same buffer
    * - 95% of logic cells within
      - 207 um
+     - 202 um
    * - mean distance
      - 115 um
+     - 112 um
 
-The cells of a module go down in three rows from its site and the detailed placement then settles them among the
-logic. The layout's own figures are in the run record of the derivative with spares.
+The spares are added once the logic is legalized, and only they move in their own legalization. A logic cell
+therefore keeps exactly the place it has without spares, and the clock tree, which is built from those places, is
+built as in release 1.3. The cells of a module go down in three rows from its site and settle in the free sites
+nearby. In the two densest bins of the guided filter a few cells find room only farther away: 29 of the 960 spare
+cells lie more than 50 um from their module's site and 7 more than 100 um, the farthest 654 um (module 19).
 
 Connections
 -----------
 
 Every spare input is tied by its module's ``conb_1``: data and select inputs to 0, ``RESET_B`` to 1. Outputs are
 left open. The tie nets and every spare except the flops are held from repair, so that no buffer is added to them
-and no spare is removed or resized.
+and no spare is removed or resized. The limits set no fanout bar, and ``conb_1`` may drive 1.79 pF at the slow
+corner, so one tie cell serves the module's 48 tied pins.
 
-The flops are different. Their clock pin is on ``pix_clk``, so the tree builder takes them as sinks like every
-other register and balances them with the rest. Their scan enable is on ``scan_en``, so the chain stitch orders
-them by location into the seven ``pix_clk`` chains. A flop that a change takes into use is then already clocked,
-balanced and scanned, and the change only moves its ``D`` (and ``RESET_B``) pin from the tie net to the logic. The
-flops are not held from repair, because the tree builder cannot clock a flop that it may not touch. Repair may
-resize a spare flop on its scan path, and the run record lists any that changed.
+The flops are different. Their scan enable is on ``scan_en``, and each joins a ``pix_clk`` chain between the two
+neighbouring flops that it lengthens the chain's wire least, with the seven chains kept within one flop of each
+other. A flop that a change takes into use is then already clocked and scanned, and the change only moves its
+``D`` (and ``RESET_B``) pin from the tie net to the logic. The flops are not held from repair, so that the clock
+tree's repairs can reach their clock pins.
+
+Their clock pins are on the ``pix_clk`` tree, as sinks of its leaves. Taken into the tree build as sinks of their
+own, the 160 spare flops of a first layout formed 21 more leaf buffers of two to four flops each at the spare
+modules, which came out as the earliest sinks (2.751 ns against 2.80 ns for the logic), and the changed grouping
+moved the hubs above them, so that one hub net ran 1,624 um with 0.497 ns of slew at the slow corner. The tree is
+therefore built over the logic's sinks alone, and each spare flop then joins the net of the leaf buffer nearest to
+it. Most join a leaf within 75 um; the modules in bins whose registers are all behind clock gates reach 150 to 560
+um to the nearest free leaf. The trim and the clock ECO then balance each spare flop with the other registers of
+its leaf, and the clock report and the sign-off's ``clocks`` check count it like every other sink.
 
 Every spare flop is clocked by ``pix_clk``. The ``cfg_clk`` domain holds only the register port's 47 crossing
 flops, which a control change does not add to, and a ``cfg_clk`` spare would need its own leaf of that tree.
 
-The chain stitch counts a spare flop like any other, so the seven ``pix_clk`` chains take 10,504 flops, 1,500 or
-1,501 each (1,477 or 1,478 in release 1.3), and the ``cfg_clk`` chain keeps its 47. A change that uses spare
+The chains count a spare flop like any other, so the seven ``pix_clk`` chains take 10,504 flops, four of 1,501 and
+three of 1,500 (1,477 or 1,478 in release 1.3), and the ``cfg_clk`` chain keeps its 47. A change that uses spare
 flops leaves every chain's length as it is.
 
 In equivalence and netlist checks an unused spare gate is a cell with no path to any output or register. An unused

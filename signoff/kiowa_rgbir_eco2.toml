@@ -179,3 +179,34 @@ sources.VSS = [
   ["met5", 2992.82, 1624.04], ["met5", 2992.82, 1684.04], ["met5", 2992.82, 1744.04],
   ["met5", 2992.82, 1804.04], ["met5", 2992.82, 1864.04],
 ]
+
+# Against the routed database of the derivative with spares: no cell added, moved or resized, so the base layers
+# (every cell in its place, fill included), the pins, the outline and the clock tree are kept, and of the metal
+# the layers above met3, which carry the long signal wires, the clock branches, the supply straps and the clock
+# trunk. The change is in the contacts to li1 and met1 to met3.
+[frozen]
+start = "build/compact/layout/kiowa_rgbir.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["via3", "met4", "via4", "met5"]
+reason = "ECO 2 wires spare cells of the derivative's base layers into revision 3's logic on mcon and met1 to met3 alone"
+
+# Targets of the ECO 2 plan
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
