@@ -73,9 +73,15 @@ def main():
     # Nets: the routed ones from the routing session, the others as the edit stage left them
     net_names, edit_nets = items(edit["NETS"])
     _, routed_nets = items(routed["NETS"])
-    missing = sorted(name for name in routed_names if name in edit_nets and name not in routed_nets)
+    # The list names nets as the database does, the DEF escapes brackets in them
+    plain = {name.replace("\\", ""): name for name in edit_nets}
+    unknown = sorted(name for name in routed_names if name not in plain)
+    if unknown:
+        sys.exit(f"{len(unknown)} routed nets not in the edit stage's DEF, such as {unknown[0]}")
+    missing = sorted(name for name in routed_names if plain[name] not in routed_nets)
     if missing:
         sys.exit(f"{len(missing)} routed nets missing from the routing session, such as {missing[0]}")
+    routed_names = {plain[name] for name in routed_names}
     body = []
     replaced = 0
     for name in net_names:
