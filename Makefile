@@ -177,6 +177,32 @@ handoff: eco-views views
 	  echo "# sha256 $$(sha256sum < $(ECO_FROZEN_VIEWS)/$(LAYOUT_TOP).lef | cut -c1-64)"; } >> $(HANDOFF_MANIFEST)
 	@tail -2 $(HANDOFF_MANIFEST)
 	$(MAKE) compact-handoff
+	$(MAKE) eco2-handoff
+
+# Hand-off set of revision 3, the ECO 2 layout: its LEF against the derivative's, and the list of GDS layers that
+# differ from the derivative's GDS, from a per-layer comparison that fails on any change to a base layer
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_METAL_LAYERS = 67/44 68/20 68/44 68/16 68/5 69/20 69/44 69/16 69/5 70/20 70/44 70/16 70/5 71/20 71/44 71/16 \
+	71/5 72/20 72/16 72/5
+GDS_LAYER_NAMES = 64/20=nwell 65/20=diff 66/20=poly 66/44=licon 67/20=li1 67/44=mcon 68/20=met1 68/44=via \
+	69/20=met2 69/44=via2 70/20=met3 70/44=via3 71/20=met4 71/44=via4 72/20=met5
+
+.PHONY: eco2-handoff
+eco2-handoff: eco2-views compact-views
+	$(MAKE) handoff-set $(ECO2_VIEW_LEVEL) HANDOFF_DIR=build/handoff_eco2 \
+	  HANDOFF_MANIFEST=runs/eco2_handoff_manifest.txt SCAN_DESCRIPTION=runs/eco2_scan_description.rst
+	$(KLAYOUT_PYTHON) scripts/gds_layers.py --before $(COMPACT_VIEWS_DIR)/$(LAYOUT_TOP).gds \
+	  --after $(ECO2_VIEWS_DIR)/$(LAYOUT_TOP).gds --metal $(GDS_METAL_LAYERS) --names $(GDS_LAYER_NAMES) \
+	  --out build/handoff_eco2/gds_layers.txt
+	cp build/handoff_eco2/gds_layers.txt runs/eco2_gds_layers.txt
+	if cmp -s $(COMPACT_VIEWS_DIR)/$(LAYOUT_TOP).lef $(ECO2_VIEWS_DIR)/$(LAYOUT_TOP).lef; then \
+	  verdict="equals"; else verdict="differs from"; fi; \
+	{ echo "# LEF $(ECO2_VIEWS_DIR)/$(LAYOUT_TOP).lef $$verdict the derivative's $(COMPACT_VIEWS_DIR)/$(LAYOUT_TOP).lef:"; \
+	  echo "# sha256 $$(sha256sum < $(ECO2_VIEWS_DIR)/$(LAYOUT_TOP).lef | cut -c1-64) and" \
+	    "$$(sha256sum < $(COMPACT_VIEWS_DIR)/$(LAYOUT_TOP).lef | cut -c1-64)"; \
+	  echo "# GDS layers that differ from the derivative's GDS (scripts/gds_layers.py, runs/eco2_gds_layers.txt):"; \
+	  grep '^# layers that differ' build/handoff_eco2/gds_layers.txt; } >> runs/eco2_handoff_manifest.txt
+	@tail -4 runs/eco2_handoff_manifest.txt
 
 handoff-1.1: views
 	$(MAKE) handoff-set HANDOFF_DIR=build/handoff_1_1 HANDOFF_MANIFEST=build/handoff_1_1.manifest.txt \
