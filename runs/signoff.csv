@@ -20,19 +20,19 @@ kiowa_rgbir_compact,bench_latency_clocks,4168
 kiowa_rgbir_compact,bench_pixels_per_clock,1
 kiowa_rgbir_compact,bench_stream_end_ns,1.42619e+06
 kiowa_rgbir_compact,bench_stream_start_ns,33238
-kiowa_rgbir_compact,cell_area_um2,597424
+kiowa_rgbir_compact,cell_area_um2,624690
 kiowa_rgbir_compact,core_area_um2,5.47794e+06
 kiowa_rgbir_compact,die_area_um2,5.67014e+06
 kiowa_rgbir_compact,excepted_endpoints,15550
 kiowa_rgbir_compact,exceptions,10
-kiowa_rgbir_compact,hold_slack_ns,0.088031
+kiowa_rgbir_compact,hold_slack_ns,0.086466
 kiowa_rgbir_compact,max_delays_ns,12.5
 kiowa_rgbir_compact,period_ns,12.5
-kiowa_rgbir_compact,power_mw,158.764
-kiowa_rgbir_compact,setup_slack_ns,0.698676
+kiowa_rgbir_compact,power_mw,161.094
+kiowa_rgbir_compact,setup_slack_ns,0.724015
 kiowa_rgbir_compact,synth_cells,37077
-kiowa_rgbir_compact,timed_endpoints,51570
-kiowa_rgbir_compact,wire_length_um,2.86569e+06
+kiowa_rgbir_compact,timed_endpoints,51890
+kiowa_rgbir_compact,wire_length_um,3.05273e+06
 kiowa_rgbir_eco1,bench_latency_clocks,4168
 kiowa_rgbir_eco1,bench_pixels_per_clock,1
 kiowa_rgbir_eco1,bench_stream_end_ns,1.42619e+06
@@ -50,3 +50,20 @@ kiowa_rgbir_eco1,setup_slack_ns,0.073529
 kiowa_rgbir_eco1,synth_cells,37077
 kiowa_rgbir_eco1,timed_endpoints,51446
 kiowa_rgbir_eco1,wire_length_um,2.78543e+06
+kiowa_rgbir_eco2,bench_latency_clocks,4168
+kiowa_rgbir_eco2,bench_pixels_per_clock,1
+kiowa_rgbir_eco2,bench_stream_end_ns,1.42619e+06
+kiowa_rgbir_eco2,bench_stream_start_ns,33238
+kiowa_rgbir_eco2,cell_area_um2,624690
+kiowa_rgbir_eco2,core_area_um2,5.47794e+06
+kiowa_rgbir_eco2,die_area_um2,5.67014e+06
+kiowa_rgbir_eco2,excepted_endpoints,15550
+kiowa_rgbir_eco2,exceptions,10
+kiowa_rgbir_eco2,hold_slack_ns,0.086466
+kiowa_rgbir_eco2,max_delays_ns,12.5
+kiowa_rgbir_eco2,period_ns,12.5
+kiowa_rgbir_eco2,power_mw,161.094
+kiowa_rgbir_eco2,setup_slack_ns,0.724015
+kiowa_rgbir_eco2,synth_cells,37101
+kiowa_rgbir_eco2,timed_endpoints,51890
+kiowa_rgbir_eco2,wire_length_um,3.06519e+06
