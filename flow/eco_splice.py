@@ -73,8 +73,9 @@ def main():
     # Nets: the routed ones from the routing session, the others as the edit stage left them
     net_names, edit_nets = items(edit["NETS"])
     _, routed_nets = items(routed["NETS"])
-    # The list names nets as the database does, the DEF escapes brackets in them
+    # The list may name a net with its brackets escaped, as the DEF does, or plain, as the database does
     plain = {name.replace("\\", ""): name for name in edit_nets}
+    routed_names = {name.replace("\\", "") for name in routed_names}
     unknown = sorted(name for name in routed_names if name not in plain)
     if unknown:
         sys.exit(f"{len(unknown)} routed nets not in the edit stage's DEF, such as {unknown[0]}")
