@@ -489,17 +489,20 @@ that layout (S2, S5). S1 to S12 are that review's findings.
        plan. A ``mux2_1`` 115 to 300 um away adds about 0.85 to 1.5 ns at the slow corner with aging.
      - high
      - The plan gives the derivative's signed-off slack on those four endpoints (+1.243 to +2.562 ns, release
-       1.3). The force multiplexers are assigned first, to the module nearest ``matrix_stage2``, with the count on
-       a data input and the held force on the select.
-     - The ECO's path estimate on the rewired database (ECO 2 run record); sign-off ``slack`` and the own aging
-       slack check on the ECO layout.
+       1.3). The drivers of changed inputs are assigned first, beside those inputs, with the count on a data input
+       and the held force on the select.
+     - Not met: the mapping put an AND ahead of the multiplexer and the force path missed setup by 1.692 ns at
+       ss; keeping the multiplexer (attempt 2) left -1.187 ns (ECO 2 run record). Sign-off ``slack`` on the ECO
+       layout fails; pending row.
    * - S2
      - Slew of long new nets: a ``_1`` output reaches 0.75 ns at about 216 um of wire, and one ``buf_4`` a module
        is too few.
      - high
      - Two ``buf_4`` a module. The assignment puts a spare buffer on a new net driven by a ``_1`` cell over
        about 200 um.
-     - Sign-off ``electrical`` on the ECO layout.
+     - Not met: the ten buffers near the cone ran out after 13 nets, old drivers reach spares 150 to 500 um away
+       and the read decode reached 3.13 ns of slew (ECO 2 run record). Sign-off ``electrical`` on the ECO layout
+       fails; pending row.
    * - S3
      - Hold at ff on new paths between flops on different leaves: the shortest path (clock to output and one
        multiplexer, about 0.27 ns) fails where the leaves differ by more than about 0.22 ns.

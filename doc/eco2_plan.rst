@@ -49,33 +49,63 @@ The cone
 
 Revision 3 is synthesized with the frozen synthesis script, and ``flow/eco_cones.py`` compares its register
 inputs with those of the derivative's final netlist by function, as for ECO 1 (ECO 1 plan, section Cone and cell
-count). It cuts each changed input's fan-in at nets that the layout already computes. The registers whose next
-state changes are the 15 new flops, ``held_rdata`` bits 2, 4 to 7 and 8 (the read-back and VERSION), and
-``matrix_stage2[3:0]`` (the force). The enables of the new flops already exist in the layout as the CONTROL write
-decode, the stream input's frame-start load and the unmixing stage's first-pixel strobe, so the cone reuses them.
+count), with the spares left out. The registers whose next state changes are the 15 new flops, ``held_rdata``
+bits 2, 4 to 7 and 8 (the read-back and VERSION), and ``matrix_stage2[3:0]`` (the force). The enables of the new
+flops already exist in the layout as the CONTROL write decode, the stream input's frame-start load and the unmixing
+stage's first-pixel strobe, so the cone reuses them.
+
+A plain cut of the changed inputs takes their whole new cones, 115 gates, since the new synthesis restructured
+the read multiplexer and the count. The cut therefore keeps the old logic where it still serves and adds the
+change beside it. ``matrix_stage2`` takes a multiplexer with the old net on its data input for force 0 and the
+clamped held index on the other, with the held force on the select. Each changed read-back bit takes the old
+bit's net ORed with the new field ANDed with the CONTROL read decode, a net that the layout already has. VERSION
+bit 8 takes one gate term. Each new flop's reset pin joins the reset net that synthesis gives its register, found
+by function like every other cut net. The cone is then 35 gates, and no logic of the layout is left dead.
 
 Mapping onto spare kinds
 ------------------------
 
 The cone's gates are written as a small module whose inputs are the cut nets and the new flops' outputs, and
-synthesis maps it again with only the spare kinds allowed (the spare cell plan, section Kinds). The 15 new
-registers go one to one onto spare flops. Each new flop's reset pin joins the reset net that synthesis gives its
-register, found by function like every other cut net, so it is the net of its neighbour (``phase``,
-``frame_phase`` or ``frame_phase_held``). Expected from the RTL: 15 multiplexers for the load enables, 4 for the
-force, about 4 gates for the clamp and about 10 for the read-back and VERSION terms. The run record gives the
-mapped count by kind.
+synthesis maps it again with only the spare kinds allowed (the spare cell plan, section Kinds). Each kind's area
+is weighted by how few of it a module holds, so the mapping prefers the plentiful kinds. The 15 new registers go
+one to one onto spare flops.
+
+.. list-table:: The cone mapped onto spare kinds (``make eco2-map``, ``make eco2-assign``)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Kind
+     - Cells
+     - Use
+   * - ``mux2_1``
+     - 18
+     - 15 load enables of the new flops, the force's selection
+   * - ``and2_1``, ``or2_1``
+     - 10, 9
+     - read-back terms, clamp
+   * - ``nand2_1``, ``nor2_1``, ``inv_2``
+     - 3, 3, 2
+     - clamp and decode
+   * - ``buf_4``
+     - 13
+     - new nets over about 200 um (assignment)
+   * - ``sdfrtp_1``
+     - 15
+     - the new registers
 
 Assignment
 ----------
 
-The four force multiplexers are assigned first, to the module nearest ``matrix_stage2``, and flops next, each to
-the nearest free spare flop to the pins it connects to. Every other gate then takes the nearest free spare of its
-kind to the centroid of its connected pins, with the places of gates that connect only to other new gates found
-by iteration. A new net that a ``_1`` output would drive over more than about 200 um gets one of the module's
-two ``buf_4``. The register block, the stream input's frame logic and the
-unmixing stage's selection lie within about 200 um of each other in the derivative, and six spare modules (24
-flops, 24 multiplexers) lie within 300 um of them on the planned places, so the cone needs no spare from far
-away.
+Flops are assigned first, each to the nearest free spare flop to the pins it connects to. Every gate then takes
+the nearest free spare of its kind to the centroid of its connected pins, with the places of gates that connect
+only to other new gates found by iteration. The force multiplexers' connected pins are ``matrix_stage2``'s and the
+count's, so they take the free multiplexers nearest those flops. A new net that a ``_1`` output would drive over
+more than about 200 um gets a free ``buf_4`` within 100 um of its driver. The register block, the stream input's
+frame logic and the unmixing stage's selection lie within about 200 um of each other, and the cone takes 73
+spares of eight modules (``spare_16`` and ``spare_25`` to ``spare_31``), each at a mean of 114 um and at most
+321 um from its wanted place. Near the cone the modules ran short of ``and2_1``, ``or2_1`` and ``buf_4``, which
+came from the next modules out. Seven new nets of 305 to 480 um found no free buffer near their drivers and are
+driven by the spare directly; the sign-off's slew check on the ECO layout judges them.
 
 New paths
 ---------

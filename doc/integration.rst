@@ -4,8 +4,9 @@ Kiowa-RGBIR integration notes
 Kiowa-RGBIR is delivered as a hard block for the camera processor's top level. This page lists what chip
 integration receives and what it must provide. It describes revision 2 of the block (release 1.2), which ECO 1
 made on the layout of release 1.1; the section Changes in revision 2 lists what differs. Release 1.3 adds the
-compact derivative, revision 2 laid out again on a smaller outline; its section gives what differs for it. Ports, registers and the stream rules are in the Kiowa-RGBIR
-interface specification. The floorplan and the clock and power plans are in the Kiowa-RGBIR specification.
+compact derivative, revision 2 laid out again on a smaller outline; its section gives what differs for it.
+Release 1.4 adds spare cells to the derivative and revision 3, made in the derivative's metal by ECO 2 (section
+Revision 3 and ECO 2). Ports, registers and the stream rules are in the Kiowa-RGBIR interface specification. The floorplan and the clock and power plans are in the Kiowa-RGBIR specification.
 
 Changes in revision 2
 ---------------------
@@ -389,6 +390,66 @@ revision 2.
 The top level's duties are those below, at the derivative's pin positions. The port budgets count from the mean
 clock arrival at the registers, which is earlier on the derivative, so the CSI-2 receiver's launching clock is
 balanced against the derivative's own mean ``pix_clk`` arrival.
+
+Revision 3 and ECO 2
+--------------------
+
+Release 1.4 puts spare cells into the compact derivative's base layers and then makes revision 3 of the block in
+the metal of that layout (ECO 2, level ``kiowa_rgbir_eco2``; the spare cell plan and the ECO 2 plan). Ports, pin
+positions, the outline, the clocks, the modes and every timing budget are the compact derivative's.
+
+.. list-table:: Registers that differ between the revisions (interface specification, section Registers)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Register
+     - Revision 1
+     - Revision 2
+     - Revision 3
+   * - VERSION (0x01)
+     - 0x010A
+     - 0x020A
+     - 0x030A
+   * - CONTROL (0x04) bit 2
+     - reads 0
+     - reads 0
+     - MATRIX_FORCE, reset 0
+   * - CONTROL (0x04) bits 7:4
+     - read 0
+     - read 0
+     - MATRIX_INDEX, reset 0
+   * - DROPPED_COUNT (0x09)
+     - reads 0
+     - frames lost since reset
+     - as revision 2
+
+MATRIX_FORCE and MATRIX_INDEX are frame configuration like BAYER_PHASE: a write takes effect at the next frame
+start. Software tells the revisions apart by VERSION ``[15:8]``, and software written for revision 2 that writes
+0 to CONTROL's upper bits sees revision 2's behaviour.
+
+The spares change what the derivative's layout holds but not what the top level sees: 40 modules of 24 cells (960
+in all, 160 of them scan flops on ``pix_clk``) stand in the core, and the seven ``pix_clk`` chains grow to 1,500 or
+1,501 flops (four of 1,501). ECO 2 wires 73 spares of eight modules into revision 3's logic and adds, removes, moves
+and resizes no cell, so the chains keep those lengths, and the 15 spare flops that became revision 3's registers
+keep their places in them (``scan_chains.txt`` of the hand-off set gives the order).
+
+.. list-table:: Masks of ECO 2 against the derivative with spares
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Masks
+     - ECO 2
+   * - wells, diffusion, implants, poly, contacts to poly and diffusion, ``li1``
+     - unchanged: the per-layer comparison of the two GDS files finds them equal, the ``li1`` enclosures of the
+       new contacts lying inside the cells' own ``li1``
+   * - ``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``
+     - changed: the wires to and between the spares
+   * - ``via3``, ``met4``, ``via4``, ``met5``
+     - unchanged (sign-off ``frozen``)
+
+``make handoff`` builds revision 3's set in ``build/handoff_eco2`` with its manifest
+(``runs/eco2_handoff_manifest.txt``), which records the LEF's comparison with the derivative's and the list of GDS
+layers that differ (``runs/eco2_gds_layers.txt``).
 
 What the top level must provide
 -------------------------------

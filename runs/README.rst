@@ -288,3 +288,63 @@ unless a row says otherwise; figures that depend on the SRAMs rest on their typi
      - 0
      - 49.4% / 49.4% / 63.5%
      - release_1_3
+   * - compact with spares, route 1 (spares as sinks of the tree)
+     - 46ca48c
+     - clocks and slack alone: skew 0.675 ns FAIL (21 small spare leaves, hubs moved)
+     -
+     -
+     -
+     - 452
+     - 0
+     - 60.0%
+     - compact_spares
+   * - compact with spares, routes 2 to 4 (tree over the logic's sinks)
+     - 46ca48c and after
+     - detailed route, the clock ECO's extraction: skew 0.806, 0.687 and 0.783 ns; not kept
+     -
+     -
+     -
+     -
+     - 0
+     - 60.0%
+     - compact_spares
+   * - compact with spares, route 5, final (spares in free sites)
+     - 5bbf58a
+     - whole sign-off: FAIL on record (new figures, since recorded), mutants open; own checks: clock slew 0.415 ns FAIL, skew 0.572 ns
+     - +0.724
+     - 0
+     - +0.086 at ff
+     - 449
+     - 0
+     - 60.0% (spares 1.7% more)
+     - compact_spares
+   * - compact with spares, routes 6 to 8 (hub moves, reroute, repeaters)
+     - 5bbf58a with changes
+     - clock ECO extraction or sign-off parasitics: skew 0.739, 0.684 and 1.014 ns; not kept
+     -
+     -
+     -
+     -
+     - 0
+     - 60.0%
+     - compact_spares
+   * - ECO 2, attempt 1
+     - c2ec9e9
+     - routed on met1 to met3, 0 violations; frozen PASS, goals met (125 rerouted nets); timing at ss: force path -1.692 ns, read-back -0.083 ns, slew up to 3.13 ns
+     - -1.692
+     -
+     - +0.306
+     -
+     - 0
+     - 73 spares used
+     - eco2
+   * - ECO 2, attempt 2 (multiplexers kept, more buffers)
+     - c2ec9e9 with changes
+     - own extraction: force path -1.187 ns, read-back -1.894 ns, 138 pins over the slew limit; not kept
+     - -1.894
+     -
+     -
+     -
+     - 0
+     - 75 spares used
+     - eco2
