@@ -1,7 +1,7 @@
 # Spare cells for metal-only changes, added once the logic is legalized. The modules stand where the placed logic is
 # densest and in every bin of the core that holds logic (flow/spare_sites.py), and take free sites there while every
-# logic cell stays where it is. Inputs are tied and outputs left open. The flops take pix_clk and scan_en like every
-# other flop, and each joins a scan chain between the two neighbouring flops nearest to it, with the seven pix_clk
+# logic cell stays where it is. Inputs are tied and outputs left open. The flops take pix_clk and the scan enable
+# tree's nearest net like every other flop, and each joins a scan chain between the two neighbouring flops nearest to it, with the seven pix_clk
 # chains kept within one flop of each other. They stay free, since the tree builder stops on a flop that it may
 # not touch. Every other spare cell and the tie nets are held from repair.
 set block [ord::get_db_block]
@@ -27,7 +27,17 @@ exec python3 flow/spare_sites.py $result_dir/spares.logic $spare_modules $result
   --bin $spare_bin >@ stdout
 
 set clock_net [[$block findBTerm $spare_clock] getNet]
-set enable_net [[$block findBTerm $scan_enable] getNet]
+
+# Scan enable nets of the placed flops, which repair has buffered into a tree by now; a module's flops join the
+# nearest one, since the port's own net feeds only the tree
+set enable_taps {}
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SCE]
+  if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+    set box [$inst getBBox]
+    lappend enable_taps [list [$box xCenter] [$box yCenter] [$enable getNet]]
+  }
+}
 set row_step [expr {round($row_height * $dbu)}]
 set site_step [expr {round($site_width * $dbu)}]
 set listing [open $result_dir/spares.txt w]
@@ -37,6 +47,16 @@ set sites [open $result_dir/spares.sites]
 while {[gets $sites line] >= 0} {
   lassign $line module x y
   set prefix [format "spare_%02d" $module]
+  set enable_net {}
+  set nearest 0
+  foreach tap $enable_taps {
+    lassign $tap tap_x tap_y net
+    set distance [expr {abs($tap_x - $x * $dbu) + abs($tap_y - $y * $dbu)}]
+    if {$enable_net eq {} || $distance < $nearest} {
+      set enable_net $net
+      set nearest $distance
+    }
+  }
 
   # Tie cell and its nets
   set tie [odb::dbInst_create $block [$db findMaster $tie_cell] ${prefix}_tie]
