@@ -44,7 +44,9 @@ ECO2_VIEW_LEVEL = LAYOUT_DIR=$(ECO2_LAYOUT_DIR) LAYOUT_FINAL_STAGE=$(ECO2_FINAL_
 
 .PHONY: eco2-gds eco2-views eco2-signoff eco2-checks eco2-checks-clock eco2-check-floorplan eco2-check-chains
 
-eco2-gds: eco2-layout
+# The GDS and views need the finished layout, not the count of its changed nets, which the sign-off target runs
+# among its checks, so that a count that fails still leaves the layout to be judged
+eco2-gds: $(ECO2_LAYOUT_DIR)/$(ECO2_FINAL_STAGE).odb
 	$(MAKE) $(ECO2_VIEW_LEVEL) layout-gds
 
 eco2-views: eco2-gds
@@ -55,6 +57,7 @@ eco2-views: eco2-gds
 eco2-signoff: eco2-sources eco2-views
 	status=0; \
 	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO2_SIGNOFF_DIR) || status=1; \
+	$(MAKE) eco2-layout || status=1; \
 	$(MAKE) eco2-checks || status=1; \
 	$(MAKE) eco2-checks-clock || status=1; \
 	$(MAKE) eco2-check-floorplan || status=1; \
