@@ -57,13 +57,13 @@ kiowa_rgbir_eco2,bench_stream_start_ns,33238
 kiowa_rgbir_eco2,cell_area_um2,624690
 kiowa_rgbir_eco2,core_area_um2,5.47794e+06
 kiowa_rgbir_eco2,die_area_um2,5.67014e+06
-kiowa_rgbir_eco2,excepted_endpoints,15550
+kiowa_rgbir_eco2,excepted_endpoints,15600
 kiowa_rgbir_eco2,exceptions,10
 kiowa_rgbir_eco2,hold_slack_ns,0.086466
 kiowa_rgbir_eco2,max_delays_ns,12.5
 kiowa_rgbir_eco2,period_ns,12.5
-kiowa_rgbir_eco2,power_mw,161.094
-kiowa_rgbir_eco2,setup_slack_ns,0.724015
+kiowa_rgbir_eco2,power_mw,161.119
+kiowa_rgbir_eco2,setup_slack_ns,-1.69072
 kiowa_rgbir_eco2,synth_cells,37101
-kiowa_rgbir_eco2,timed_endpoints,51890
-kiowa_rgbir_eco2,wire_length_um,3.06519e+06
+kiowa_rgbir_eco2,timed_endpoints,51950
+kiowa_rgbir_eco2,wire_length_um,3.07048e+06
