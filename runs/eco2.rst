@@ -82,8 +82,49 @@ at the spares' middle. It used 17 buffers and left 31 nets without one; on its o
 to -1.187 ns, the read-back to -1.894 ns (an old net of the read multiplexer now ran through a buffer 175 um away),
 and 138 pins were over the slew limit. Not kept; the stages stay as in attempt 1.
 
-The sign-off of the ECO layout follows below; its ``slack`` and ``electrical`` checks fail on these paths and
-pins, and they stand in ``signoff/pending`` with the two attempts. A third attempt needs an assignment that keeps
+Whole sign-off of attempt 1
+---------------------------
+
+``make eco2-signoff`` on attempt 1 (the derivative's layout of 5bbf58a, stages of c2ec9e9):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed     (the used spares paired with revision 3's registers by function)
+   PASS  frozen       9 of 9 items passed
+   FAIL  electrical   9 of 19 items passed
+         slew/func/ss_100C_1v60 95 pins over; worst spare_29_nand2_0/B 3.133 ns (at most 0.75)
+         capacitance/func/ss_100C_1v60 7 pins over; worst u_csr._04164_/Y 110.2 fF (at most 50.36)
+   FAIL  slack        43 of 45 items passed
+         setup/func/ss_100C_1v60 -1.6907 ns, u_unmix.ir_tentative_stage1[3]$_DFF_P_/Q to u_unmix.matrix_stage2[2]$_DFF_P_/D
+         setup/shift/ss_100C_1v60 -0.081314 ns, u_csr.held_addr[3]$_DFFE_PP_/Q to u_csr.held_rdata[2]$_DFFE_PP_/D
+   OPEN  mutants      1 of 2 items passed     (the tool row)
+   PASS  goals        8 of 8 items passed     (cells 0, 0, 0, 0; nets_rerouted 125 of at most 150)
+   FAIL  record       17 of 19 items passed   (figures estimated from the derivative; now recorded)
+   SIGNOFF FAIL kiowa_rgbir_eco2 (not signed off): 27 passed; failed: slack, electrical, record; open: mutants
+
+DRC, LVS, antennas, routing, the bench on the netlist, the netlist against revision 3's RTL, crossings, power
+(161.1 mW) and IR drop passed. Own checks:
+
+.. code-block:: text
+
+   CHECK reset_x PASS unknown=0 samples=536
+   CHECK reset_x_netlist PASS unknown=0 samples=536
+   CHECK scan_shift PASS lengths=1501,1501,1501,1501,1500,1500,1500,47
+   CHECK chains PASS lengths=1501,1501,1501,1501,1500,1500,1500,47 used flops 15 (chains 2, 3 and 4)
+   CHECK clock_slew FAIL worst=0.415ns at ss_100C_1v60/func:clock_level2_17/A   (the derivative's hub net)
+   CHECK clock_nets PASS nets=118 off_rule=0
+   CHECK aging_slack FAIL wns=-1.691 tns=-2.504 unaged_wns=-1.130 unaged_tns=-1.260 hold=0.086
+   CHECK signal_layers PASS nets_on_met5=0 met5_um=0.0
+   pix_clk: 10514 sinks, insertion 2.652 to 3.262 ns, skew 0.610 ns (limits 3.50 and 0.60)   FAIL
+   floorplan check: PASS
+
+The skew failure is new at this level: the latest sink is the derivative's (``u_csr.g_bank[5]``, a register bank
+of the register port), 39 ps later than on the derivative. The clock nets are unchanged, so the new wires of the
+read-back, routed on met1 to met3 through the register block, add capacitance beside that bank's gated leaf nets.
+The ECO's route holds the clock nets' shapes but keeps no extra spacing from the leaf nets.
+
+The ``slack`` and ``electrical`` checks fail on the paths and pins above and stand in ``signoff/pending`` with
+the two attempts. A third attempt needs an assignment that keeps
 each register group (the register block's five fields with their load multiplexers, the stream input's five, the
 unmixing stage's five) within one or two modules beside its enable's driver, and a buffer for each widened old net
 beside that net's driver; the modules near the register block hold too few buffers for that, so the derivative's
