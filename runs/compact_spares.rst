@@ -121,7 +121,29 @@ Routes 6 to 8: three attempts at the hub nets
      - no
 
 Route 9 rebuilt commit 5bbf58a's scripts and settings, and its clock ECO printed route 5's lines exactly; its whole
-sign-off and own checks repeated route 5's figures (above) exactly. That is the final layout with spares.
+sign-off and own checks repeated route 5's figures (above) exactly.
+
+Route 10: the spare flops' scan enable on the tree (commit f2796f7, the release layout)
+-------------------------------------------------------------------------------------
+
+The landing checks run the derivative's flow through detailed placement with the floorplan check, and on route
+5's placed design that check failed: the 160 spare flops' scan enables sat on the ``scan_en`` port's own net
+(``scan_enable_tree``: 161 pins against at most 64), since the spares go in after the placement's repair has built
+the scan enable tree; the later stages' repair had buffered them by the final layout (1 pin). The spare flops now
+join the nearest net of that tree (f2796f7), and the check passes on the placed design. Every logic cell and the
+trial tree stay as in route 5, but the repairs after the tree then differ, and the clock came out elsewhere:
+
+.. code-block:: text
+
+   clock eco round 1: sinks 2.814 to 3.405 ns, skew 0.591 ns
+   clock eco: 72 drivers changed; sinks 2.814 to 3.437 ns, skew 0.622 ns on the routed wires
+   clocks and slack alone (sign-off): slew/func/tt_025C_1v80 151.48 ps (at most 150), 9 of 10551 pins over
+   setup_slack_ns=0.3147 hold_slack_ns=0.0894
+
+The worst tt pin is the one of route 5 (a coefficient flop of the register port's bank 2), on the same
+``sdlclkp_4`` gate copy, whose leaf net now runs 163 um against 150 um. The release run rebuilt this layout from a
+clean clone (``runs/release_1_4.rst``); its whole sign-off and own checks are recorded there. Route 5 stays the best
+closure of the derivative with spares, and route 10 the one that the committed scripts build.
 
 Margins against release 1.3
 ---------------------------
