@@ -142,8 +142,22 @@ trial tree stay as in route 5, but the repairs after the tree then differ, and t
 
 The worst tt pin is the one of route 5 (a coefficient flop of the register port's bank 2), on the same
 ``sdlclkp_4`` gate copy, whose leaf net now runs 163 um against 150 um. The release run rebuilt this layout from a
-clean clone (``runs/release_1_4.rst``); its whole sign-off and own checks are recorded there. Route 5 stays the best
-closure of the derivative with spares, and route 10 the one that the committed scripts build.
+clean clone of eb76704 (``runs/release_1_4.rst``):
+
+.. code-block:: text
+
+   FAIL  antenna      scan_in[4] and scan_in[7] on met4 at their port buffers (ratio 5535.62 and 5611.47, at most 2773.88)
+   FAIL  clocks       slew/func/tt_025C_1v80 151.48 ps (at most 150), 9 of 10551 pins over
+   FAIL  record       setup_slack_ns 0.31469, recorded as 0.72401 (route 5's figures, since replaced)
+   SIGNOFF FAIL kiowa_rgbir_compact (not signed off): 25 passed; failed: antenna, clocks, record; open: mutants
+   CHECK clock_slew FAIL worst=0.417ns at ss_100C_1v60/func:clock_level2_0/A
+   CHECK aging_slack PASS wns=0.315 tns=0.000 unaged_wns=0.802 unaged_tns=0.000 hold=0.089
+   pix_clk: 10514 sinks, insertion 2.581 to 3.260 ns, skew 0.679 ns (limits 3.50 and 0.60)   FAIL
+
+Route 5 stays the best closure of the derivative with spares, and route 10 is the one that the committed scripts
+build. The clock closure's margins (tens of ps) are smaller than the changes that a small edit upstream brings
+about; the next step is a tree whose hub runs and gate-copy groups are planned against the routed capacitance,
+not another trim.
 
 Margins against release 1.3
 ---------------------------
@@ -171,7 +185,7 @@ Margins against release 1.3
    * - setup at ss, aged; hold at ff
      - +0.699 ns; +0.088 ns
      - +0.724 ns; +0.086 ns
-     -
+     - (release build, route 10: +0.315 ns; +0.089 ns; skew 0.679 ns; tt slew 151.48 ps; clock slew 0.417 ns)
    * - static IR drop (estimate); power on the workload (estimate)
      - 0.60%; 158.8 mW
      - 0.62% (VSS), 0.59% (VDD); 161.1 mW
