@@ -19,7 +19,7 @@ ran the same sign-off commands and own-check targets that its recipe runs). Each
 
 The builds took 17 minutes for the frozen level and ECO 1 and 17 more for the derivative and ECO 2; the
 first pair of sign-offs with their own checks took 41 minutes, the second pair 26 minutes for the sign-offs and
-COMPACT_CHECK_TIME for the own checks. The whole run started at 17:32 and ended at END_TIME.
+33 minutes for their own checks. The whole run started at 17:32 and ended at 19:19.
 
 Rebuilt layouts
 ---------------
@@ -51,7 +51,18 @@ ECO 2's estimates; it now holds this run's. The other failures stand in ``signof
 
 Own checks:
 
-OWN_CHECKS
+.. code-block:: text
+
+   frozen   reset_x, reset_x_netlist, scan_shift (1476,1477,1476,1477,1476,1477,1477,47), clock_slew (0.365 ns),
+            clock_nets (122), aging_slack (+0.610), signal_layers: PASS; clock report 0.593 ns: PASS
+   ECO 1    the same checks PASS (chain 3 at 1,485; aging +0.074); clock report 0.593 ns: PASS
+   derivative  reset_x, scan_shift (1501 x 4, 1500 x 3, 47), clock_nets (118), aging_slack (+0.315),
+            signal_layers, floorplan check: PASS; clock_slew FAIL 0.417 ns at clock_level2_0/A;
+            clock report FAIL (2.581 to 3.260 ns, skew 0.679 ns)
+   ECO 2    reset_x, reset_x_netlist, scan_shift, chains (lengths unchanged, the 15 used spare flops on chains
+            2 to 4), clock_nets, signal_layers, floorplan check: PASS; clock_slew FAIL 0.417 ns; aging_slack FAIL
+            (-1.718 ns aged, -1.150 ns unaged); clock report FAIL (skew 0.679 ns); the count of changed nets
+            127 with FAIL on via3 and met4 (one net)
 
 The ``--release`` runs of the four levels were not made: the session's time went to this run, and with the
 failures above their verdicts would be FAIL at every level (at the frozen level and ECO 1 on the mutant score, as
