@@ -8,12 +8,13 @@ PYTHON ?= python3
 
 # Content stamps. A stage depends on the stamps of its sources, and a stamp is written again only when its
 # source's content changes, so that a fresh checkout or a touched file redoes no stage whose sources are the
-# same. The stamp rule runs on every call and leaves the stamp's date alone when nothing changed.
+# same. The stamp rule runs on every call and leaves the stamp's date alone when nothing changed. Each call writes
+# a temporary of its own, since makes that run side by side may refresh the same stamp.
 STAMP_DIR ?= build/stamps
 stamp = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
 $(STAMP_DIR)/%.sha256: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.new && if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@sha256sum $< > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 .PRECIOUS: $(STAMP_DIR)/%.sha256
 .PHONY: FORCE
 FORCE:
