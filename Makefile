@@ -114,9 +114,18 @@ eco-early: $(ECO_SYNTH_DIR)/$(TOP).v
 # flow through placement with the spares and the floorplan check, the early sign-off on that placement and the
 # equivalence of its placed netlist with revision 2's RTL), then revision 3 (its patch check, bench, mutants and
 # coverage, its synthesis with the equivalence proof, and the early sign-off on that netlist). Revision 2's bench
-# and mutants run once, for both levels that share them.
-ci: model-check cases-check kit bench synth equivalence layout-place equivalence-placed early eco-bench eco-early \
-	compact-lock compact-place compact-early compact-equivalence eco2-bench eco2-equivalence eco2-early
+# and mutants run once, for both levels that share them. Once the kit views exist, the checks run CI_JOBS at a
+# time, in the order their prerequisites allow, with CI_THREADS jobs or threads for each sign-off and synthesis,
+# so that three use 12 of the 15 cores (run one after the other with eight, they took 1,426 s); each recipe's
+# output is printed whole when it ends.
+CI_JOBS ?= 3
+CI_THREADS ?= 4
+.PHONY: ci-checks
+ci: kit
+	$(MAKE) -j $(CI_JOBS) --output-sync=target SIGNOFF_CORES=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) ci-checks
+
+ci-checks: model-check cases-check kit bench synth equivalence layout-place equivalence-placed early eco-bench \
+	eco-early compact-lock compact-place compact-early compact-equivalence eco2-bench eco2-equivalence eco2-early
 
 # Everything from a clean checkout to GDS and the hand-off views, for the frozen level, for ECO 1 on its database,
 # for the compact derivative with its spares and for ECO 2 on the derivative's database, with the whole sign-off
