@@ -25,13 +25,22 @@ register block    ``matrix_force`` and ``forced_matrix[3:0]``, loaded by the CON
                   read back in bits 2 and 7:4; VERSION bit 8 set
 stream input      ``frame_force`` and ``frame_matrix[3:0]``, loaded at the frame start beside ``frame_phase``
 unmixing          ``frame_force_held`` and ``frame_matrix_held[3:0]``, loaded at the frame's first pixel beside
-                  ``frame_phase_held``; the clamped index in place of the ratio's count in front of
-                  ``matrix_stage2`` while the force is held
+                  ``frame_phase_held``; ``force_stage2`` and ``forced_stage2[3:0]`` (the clamped index), loaded
+                  beside ``matrix_stage2`` with every pixel; the row read's matrix select takes
+                  ``forced_stage2`` in place of ``matrix_stage2`` while ``force_stage2`` is set
 ================  ==========================================================================================
 
 The held copy needs no bypass, unlike the phase. The phase is used at stage 0 in the cycle of the frame's first
-pixel, before its held copy loads. The force is used at stage 2, one cycle later, when the held copy already has
-the new frame's value, and the previous frame's last pixel passed stage 2 in the cycle before.
+pixel, before its held copy loads. The force is read at stage 1, one cycle later, when the held copy already has
+the new frame's value, and the previous frame's last pixel passed stage 1 in the cycle before. It is loaded into
+stage 2 beside the pixel's matrix index and selects the matrix at the row read (stage 3).
+
+The first form of revision 3 put the selection in front of ``matrix_stage2``, on the ratio count's path, and
+ECO 2's first layout missed setup there by 1.69 ns (ECO 2 run record). On the derivative's layout with spares
+(route 10, the sign-off's slow-corner parasitics, a timing session without the aging derate) the count reaches
+``matrix_stage2`` with +0.745 ns to spare, while ``matrix_stage2``'s outputs reach the row read's coefficient
+registers with +2.03 ns, so the selection now sits behind ``matrix_stage2``. The two forms give the same output
+cycle for cycle; the revision 3 bench passes on the second (``make eco2-bench``).
 
 The patches
 -----------

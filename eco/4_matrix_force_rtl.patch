@@ -121,16 +121,19 @@
    input  logic [(NUM_MATRICES-1)*16-1:0] thresholds,
    input  logic                           gf_valid,
    input  logic [10:0]                    gf_x,
-@@ -38,6 +41,8 @@
+@@ -38,6 +41,11 @@
    logic                     frame_first;
    logic [1:0]               phase;
    logic [1:0]               frame_phase_held;
 +  logic                     frame_force_held;
 +  logic [3:0]               frame_matrix_held;
++  logic                     force_stage2;
++  logic [INDEX_BITS-1:0]    forced_stage2;
++  logic [INDEX_BITS-1:0]    forced_matrix;
    logic                     bayer_y;
    logic                     bayer_x;
    logic [UNMIX_LATENCY:1]   valid_delay;
-@@ -57,6 +62,8 @@
+@@ -57,20 +65,29 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        frame_phase_held <= '0;
@@ -139,7 +142,10 @@
        valid_delay <= '0;
        first_delay <= '0;
        last_delay <= '0;
-@@ -65,6 +72,8 @@
+       colour_stage1 <= '0;
+       colour_stage2 <= '0;
++      force_stage2 <= 1'b0;
++      forced_stage2 <= '0;
      end else begin
        if (frame_first) begin
          frame_phase_held <= frame_phase;
@@ -148,15 +154,16 @@
        end
        valid_delay <= {valid_delay[UNMIX_LATENCY-1:1], gf_valid};
        first_delay <= {first_delay[UNMIX_LATENCY-1:1], frame_first};
-@@ -112,6 +121,7 @@
-   // Stage 2: matrix index
-   logic [INDEX_BITS-1:0] matrix_count;
-   logic [13:0]           threshold_level [NUM_THRESHOLDS];
-+  logic [INDEX_BITS-1:0] forced_matrix;
-   logic [INDEX_BITS-1:0] matrix_stage2;
-   logic [11:0]           pixel_stage2 [4];
+       last_delay <= {last_delay[UNMIX_LATENCY-1:1], gf_valid & gf_last};
+       colour_stage1 <= {bayer_y & bayer_x, bayer_y ^ bayer_x};
+       colour_stage2 <= colour_stage1;
++      // The force travels with the pixel from stage 1 to stage 2, as the matrix index does
++      force_stage2 <= frame_force_held;
++      forced_stage2 <= forced_matrix;
+     end
+   end
  
-@@ -126,8 +136,19 @@
+@@ -126,6 +143,18 @@
      end
    end
  
@@ -170,13 +177,20 @@
 +  end
 +
 +  // The force is read at stage 1, a cycle after the frame's first pixel has loaded the held copy, so unlike the
-+  // phase it needs no bypass of the held register.
++  // phase it needs no bypass of the held register. It is registered beside the index and selects at stage 3,
++  // where the row read leaves more of the cycle than the ratio count does.
    always_ff @(posedge clk) begin
--    matrix_stage2 <= matrix_count;
-+    matrix_stage2 <= frame_force_held ? forced_matrix : matrix_count;
+     matrix_stage2 <= matrix_count;
      pixel_stage2 <= pixel_stage1;
-   end
+@@ -134,7 +163,7 @@
+   // Stage 3: row read in the matrix store
+   logic [11:0] pixel_stage3 [4];
  
+-  assign sel_matrix = 4'(matrix_stage2);
++  assign sel_matrix = force_stage2 ? 4'(forced_stage2) : 4'(matrix_stage2);
+   assign sel_row = colour_stage2;
+ 
+   always_ff @(posedge clk) begin
 --- a/rtl/kiowa_rgbir.sv
 +++ b/rtl/kiowa_rgbir.sv
 @@ -54,6 +54,8 @@
