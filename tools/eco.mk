@@ -85,7 +85,7 @@ eco-bench: eco-sources
 # The whole sign-off of the ECO layout and the project's own checks on it
 eco-signoff: eco-sources eco-views
 	status=0; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-checks-clock || status=1; \
 	exit $$status

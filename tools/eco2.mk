@@ -56,7 +56,7 @@ eco2-views: eco2-gds
 # fails, and any failure fails the target
 eco2-signoff: eco2-sources eco2-views
 	status=0; \
-	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO2_SIGNOFF_DIR) || status=1; \
+	$(SIGNOFF) run $(ECO2_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(ECO2_SIGNOFF_DIR) || status=1; \
 	$(MAKE) eco2-layout || status=1; \
 	$(MAKE) eco2-checks || status=1; \
 	$(MAKE) eco2-checks-clock || status=1; \
