@@ -129,20 +129,33 @@ ci-checks: model-check cases-check kit bench synth equivalence layout-place equi
 
 # Everything from a clean checkout to GDS and the hand-off views, for the frozen level, for ECO 1 on its database,
 # for the compact derivative with its spares and for ECO 2 on the derivative's database, with the whole sign-off
-# and the project's own checks of each level in turn. The checks run even when a sign-off fails, and any failure
-# fails the target.
-signoff: kit synth layout-place layout-gds views eco-sources eco-views compact-place compact-views eco2-sources \
-		eco2-views
+# and the project's own checks of each level. The checks run even when a sign-off fails, and any failure fails the
+# target. In turn, the levels build and sign off in that order; with make -k -j 2 the derivative builds beside the
+# frozen level, and two levels' sign-offs run at once. SIGNOFF_FLAGS goes to each level's whole sign-off
+# (--release for the release bars).
+SIGNOFF_FLAGS ?=
+.PHONY: signoff-frozen signoff-eco1 signoff-compact signoff-eco2
+signoff: signoff-frozen signoff-eco1 signoff-compact signoff-eco2
+
+signoff-frozen: kit synth layout-place layout-gds views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/kiowa_rgbir || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/kiowa_rgbir || status=1; \
 	scripts/checks/run_all.sh || status=1; \
 	$(MAKE) checks-clock || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) || status=1; \
+	exit $$status
+
+signoff-eco1: eco-sources eco-views
+	status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-checks-clock || status=1; \
-	$(MAKE) compact-signoff || status=1; \
-	$(MAKE) eco2-signoff || status=1; \
 	exit $$status
+
+signoff-compact: compact-place compact-views
+	$(MAKE) compact-signoff
+
+signoff-eco2: eco2-sources eco2-views
+	$(MAKE) eco2-signoff
 
 clean:
 	rm -rf build/*
