@@ -127,6 +127,9 @@ ci: kit
 ci-checks: model-check cases-check kit bench synth equivalence layout-place equivalence-placed early eco-bench \
 	eco-early compact-lock compact-place compact-early compact-equivalence eco2-bench eco2-equivalence eco2-early
 
+# The derivative's design description names revision 2's patched sources
+compact-lock: eco-sources
+
 # Everything from a clean checkout to GDS and the hand-off views, for the frozen level, for ECO 1 on its database,
 # for the compact derivative with its spares and for ECO 2 on the derivative's database, with the whole sign-off
 # and the project's own checks of each level. The checks run even when a sign-off fails, and any failure fails the
