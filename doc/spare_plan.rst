@@ -53,8 +53,8 @@ gates of a register read, and a buffer for a long new net.
      - compare, parity
    * - buffer
      - ``buf_4``
-     - 2
-     - long new net, slew
+     - 4
+     - long new net, an old net widened to far spares, slew
    * - tie
      - ``conb_1``
      - 1
@@ -65,14 +65,19 @@ The flop is the cell that the register block and the frame-configuration registe
 ``RESET_B`` tied high. The four multiplexers match the four flops, since a register bit with a load enable needs
 one of each.
 
+A module held two buffers in the first layouts with spares. The first metal-only change on them used up the ten
+buffers within 300 um of its logic after 13 nets and left other long new nets, and old nets whose weak drivers
+now reached spares 150 to 500 um away, without one (ECO 2 run record). Any change that wires spares in widens the
+nets that feed them, whatever the change is, so a module now holds four: one for each of its flops' data paths.
+
 Count
 -----
 
 Release 1.3's final layout holds 48,373 standard cells apart from taps, fill and diodes. We take 40 modules of
-23 cells and a tie cell, 960 cells in all: 2.0% of that count, with 160 flops. The cells take 10,210 um², 1.7% of
-the layout's 597,317 um² of standard cells. The core is still sized from the synthesized netlist at 60%, so the
-outline and the die stay as they are, and the spares bring the placed standard cells and macros to about 61% of
-the core.
+25 cells and a tie cell, 1,040 cells in all: 2.1% of that count, with 160 flops. The cells take 10,811 um², 1.8% of
+the layout's 597,317 um² of standard cells (with two buffers a module: 960 cells, 10,210 um²). The core is still
+sized from the synthesized netlist at 60%, so the outline and the die stay as they are, and the spares bring the
+placed standard cells and macros to about 61% of the core.
 
 Places
 ------

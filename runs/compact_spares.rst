@@ -1,5 +1,5 @@
 Compact derivative with spares: placement, clock closure and sign-off
-====================================================================
+=====================================================================
 
 The compact derivative laid out again with the 40 spare modules of the spare cell plan, on release 1.3's outline,
 floorplan and flow, with the three margins of release 1.3 to take back. Layout runs used four threads pinned to
@@ -45,7 +45,7 @@ load limit (0.25 pF, route 4) moved five hubs toward their loads but loaded the 
 0.432 pF and gave 0.783 ns. Neither was kept.
 
 Route 5: spares in free sites after detailed placement (commit 5bbf58a, the final layout)
-----------------------------------------------------------------------------------------
+-----------------------------------------------------------------------------------------
 
 The spares go in once the logic is legalized, and only they move in their own legalization
 (``flow/compact/6_detail_place.tcl``, ``flow/compact/spares.tcl``). Every logic cell keeps release 1.3's place, and
@@ -124,7 +124,7 @@ Route 9 rebuilt commit 5bbf58a's scripts and settings, and its clock ECO printed
 sign-off and own checks repeated route 5's figures (above) exactly.
 
 Route 10: the spare flops' scan enable on the tree (commit f2796f7, the release layout)
--------------------------------------------------------------------------------------
+---------------------------------------------------------------------------------------
 
 The landing checks run the derivative's flow through detailed placement with the floorplan check, and on route
 5's placed design that check failed: the 160 spare flops' scan enables sat on the ``scan_en`` port's own net
@@ -158,6 +158,212 @@ Route 5 stays the best closure of the derivative with spares, and route 10 is th
 build. The clock closure's margins (tens of ps) are smaller than the changes that a small edit upstream brings
 about; the next step is a tree whose hub runs and gate-copy groups are planned against the routed capacitance,
 not another trim.
+
+Route 11: four buffers a module, input port buffers beside their pins
+---------------------------------------------------------------------
+
+The metal-only change of ECO 2 used up the spare buffers first, so each module now holds four ``buf_4`` (spare
+counts in ``flow/compact/settings.tcl``): 40 modules of 25 cells and a tie cell, 1,040 cells. The scan input antenna
+misses of the release build had a cause that a diode could not cure. Repair had put each port's buffer beside its
+first flop, 460 um from the pin, so the port net ran up the whole way on met4 into one ``dlygate4sd1_1`` gate. A
+``diode_2`` on that net (``ANTENNA_13`` was there already) lifts the met4 side-area limit only from 400 to 2,774,
+against a ratio of 5,536. The detailed placement stage now moves an input port's single buffer beside its pin when it
+stands more than 50 um away (seven ports, ``flow/compact/6_detail_place.tcl``), so the long wire hangs on the
+buffer's output. Sign-off ``--only clocks,antenna,slack,electrical`` (``build/signoff/wk_compact_11``) and the own
+clock checks on its parasitics:
+
+.. code-block:: text
+
+   antenna: 0 nets break an antenna rule
+   slew/func/tt_025C_1v80  149.3 ps (at most 150), u_csr.g_bank[2].g_coef[6].value[5]$_DFF_PP0_/CLK
+   setup_slack_ns=0.69066 hold_slack_ns=0.091043
+   CHECK clock_slew FAIL worst=0.402ns at ss_100C_1v60/func:clock_level2_17/A
+   pix_clk: 10514 sinks, insertion 2.575 to 3.250 ns, skew 0.674 ns (limits 3.50 and 0.60)
+
+A moved port buffer at the south edge is now the logic cell farthest from a spare module (460 um, 441 um before), and
+the chains keep their lengths (four of 1,501 and three of 1,500). Kept. The latest sink was a coefficient flop of the
+register port's bank 5 behind ``u_csr.g_bank[5].u_gate.u_gate_copy17`` (nine flops over 84 um, 0.589 ns through the
+gate at the slow corner), so the gate copies that set the tt slew also set the latest arrival.
+
+Routes 12 to 14: the register banks' gate copies
+------------------------------------------------
+
+Of the 1,019 gates and copies of route 11, the worst tt pins were all on ``sdlclkp_4`` copies of the register port's
+coefficient banks and the matrix store that drive nine flops over 84 to 99 um (half-perimeter). The frozen stage's
+groups allow 11 within 100 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Route
+     - Result
+     - Kept
+   * - 12: hub load 0.26 pF and a bank of three
+     - trial: hubs 0.120 to 0.258 pF, bank 0.199 to 0.302 pF; the clock ECO's extraction: sinks 2.711 to 3.539 ns,
+       skew 0.828 ns
+     - no
+   * - 13: gate-copy span 80 um in the tree build (1,141 gates and copies)
+     - the trim's latest sink 3.420 ns (route 11: 3.170 ns); ECO extraction 2.924 to 3.565 ns, skew 0.641 ns; the
+       clock-layer stage stopped: the pin diodes did not cure ``u_matrix_store.g_matrix[9].u_gate.u_gate_copy8/CLK``
+     - no
+   * - 14: wide gate copies split in two once the tree is built (144 copies of more than seven flops over more than
+       70 um, ``flow/compact/gate_split.tcl``)
+     - ECO extraction 2.767 to 3.325 ns, skew 0.557 ns; sign-off below
+     - yes
+
+Route 13 rebuilt the whole tree around the extra copies and moved every level above them. Route 14 keeps the tree as
+built and only adds one clock pin to each split copy's level-1 net. Its sign-off (``build/signoff/wk_compact_12``):
+
+.. code-block:: text
+
+   slew/func/tt_025C_1v80  135.27 ps (at most 150), u_matrix_store.g_matrix[4].bank[36]$_DFF_PP0_/CLK
+   setup_slack_ns=0.69943 hold_slack_ns=0.077209
+   antenna: net10775 on met4 at u_matrix_store._2051_/B (ratio 3126.35, at most 3091.96)
+   CHECK clock_slew PASS worst=0.397ns at ss_100C_1v60/func:clock_level2_22/A
+   pix_clk: 10514 sinks, insertion 2.592 to 3.183 ns, skew 0.591 ns (limits 3.50 and 0.60)
+
+The new antenna miss has a driver and a diode, and the router's own check read its ratio as 703. The kit's cell
+views give ``diode_2`` a gate area of 0.4347 um² as well as its diffusion, and the router's check adds that to the
+gate area of every net that holds a diode, which put this net's ratio 4.45 times lower. The platform's views, which
+the sign-off reads, give the diode its diffusion alone. The scan inputs of the release build carried a diode too, so
+the same cause hid them.
+
+Routes 15 to 19: the hub runs and the clock ECO
+-----------------------------------------------
+
+Route 14's worst clock slew and its latest sink were on the same hub, ``clock_level3_3`` (1,158 um, 417 um of it on
+met4, two ``clkinv_16`` loads of 0.038 pF each). The latest path took 0.441, 0.436 and 0.427 ns through the hub and
+the two levels below it, and the earliest 0.269 and 0.259 ns through two lightly loaded levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Route
+     - Result
+     - Kept
+   * - 15: wire cost 0.20 fF/um and a bank of three
+     - trial: hubs 0.140 to 0.300 pF, bank 0.244 to 0.308 pF; ECO extraction 2.812 to 3.563 ns, skew 0.751 ns
+     - no
+   * - 16: hubs at the middle of the leaf drivers (no shift toward the pin)
+     - trial: hubs 0.189 to 0.294 pF, bank 0.256 to 0.292 pF; ECO extraction 2.687 to 3.368 ns, skew 0.682 ns
+     - no
+   * - 17: the clock ECO's goals at 0.45 and 0.46 ns (and at 0.42 and 0.43 ns)
+     - ECO extraction 0.575 ns in both: the late side gave 126 and 212 drivers their cells back, whose larger inputs
+       slowed the levels above them (latest 3.342 ns)
+     - no
+   * - 18: level-1 groups up to 0.28 pF
+     - trial: 81 level-1 drivers, bank 0.314 to 0.333 pF; ECO extraction 0.814 ns in its first round (stopped)
+     - no
+   * - 19: the clock ECO's early side on level-1 drivers too, their slew judged on the drawn wires
+     - four more drivers tried, none kept: the same layout as route 14
+     - no
+
+A hub moved toward its far loads shortens its own run by what it adds to the bank's, and each of the two bank
+inverters already carries six hubs. Pricing the hubs at 0.21 fF/um moved seven of them 29 to 338 um on route 14's
+tree, which would have added about 0.1 pF to each bank net. Every bank of three came out later and wider.
+
+Routes 20 and 21: the open tool's antenna check in the detailed route stage
+---------------------------------------------------------------------------
+
+The detailed route stage now writes its DEF, runs the open tool's ``check_antennas`` on the views that the sign-off
+reads (``flow/compact/antenna_check.tcl``), puts a diode in the next row over each gate pin that it names and routes
+those nets again. It repeats that until the check is clean, at most four times. Route 20 ran it after the clock ECO.
+It found net10775 and cured it in one try, but the route that followed moved the clock nets' neighbours
+(``build/signoff/wk_compact_14``):
+
+.. code-block:: text
+
+   antenna: 0 nets break an antenna rule
+   slew/func/tt_025C_1v80  138.37 ps;  setup_slack_ns=0.70036 hold_slack_ns=0.073303
+   CHECK clock_slew FAIL worst=0.402ns at ss_100C_1v60/func:clock_level2_22/A
+   pix_clk: 10514 sinks, insertion 2.522 to 3.158 ns, skew 0.636 ns (limits 3.50 and 0.60)
+
+Route 21 (commit ) runs the check before the clock ECO, whose extraction then sees the signal routes as they stay, and again
+after the ECO's own route (clean there). It is the layout that the committed scripts build (``make compact-gds`` in a
+clean folder; a second build from scratch gave the same DEF, byte for byte). Sign-off
+(``build/signoff/wk_compact_15``), own clock checks and the placed design's floorplan check:
+
+.. code-block:: text
+
+   antenna diode pin_diode_0 by u_matrix_store._2051_/B on net10775
+   clock eco: 105 drivers changed; sinks 2.766 to 3.347 ns, skew 0.581 ns on the routed wires
+   antenna: 0 nets break an antenna rule
+   PASS electrical 19 of 19;  PASS slack 45 of 45
+   slew/func/tt_025C_1v80  135.24 ps (at most 150), u_matrix_store.g_matrix[4].bank[36]$_DFF_PP0_/CLK
+   setup_slack_ns=0.67464 hold_slack_ns=0.088977
+   CHECK clock_slew PASS worst=0.376ns at ss_100C_1v60/func:clock_level2_22/A
+   pix_clk: 10514 sinks, insertion 2.630 to 3.165 ns, skew 0.535 ns (limits 3.50 and 0.60)
+   floorplan check: PASS (scan_enable_tree 1 pin on the port's own net; chains 1501 1501 1501 1501 1500 1500 1500 47)
+
+Route 22 was route 21 with the split span at 60 um (222 copies split). The ECO's extraction put it at 0.579 ns too,
+but on the sign-off's parasitics (``build/signoff/wk_compact_vs``) the skew was 0.725 ns and the clock slew 0.440 ns
+at the same pin, ``clock_level2_22/A``. Its router had taken ``clock_level3_3`` 1,443 um with 699 um on met4, against
+1,183 um with 452 um on met4 on route 21, and its widening passes routed six more level-1 nets again. Not kept.
+
+The margins of route 21 are held, but they rest on where the router takes a dozen hub nets. Between routes 14, 20,
+21 and 22 the same tree gave 0.376 to 0.440 ns at that hub pin and 0.535 to 0.725 ns of skew, and the clock ECO's
+extraction, taken before the widening passes, saw none of that spread. The cure is a tree whose hub runs are short
+enough, or routed on fixed guides, for the route to stop mattering, not another trim.
+
+Margins with four buffers a module (route 21)
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Margin
+     - Release 1.3
+     - Route 21
+     - Goal
+   * - skew, own clock report
+     - 0.566 ns (34 ps)
+     - 0.535 ns (65 ps)
+     - at least 20 ps: held
+   * - register clock-pin slew at tt, sign-off
+     - 149.04 ps (1.0 ps)
+     - 135.24 ps (14.8 ps)
+     - at least 5 ps: held
+   * - clock slew at every tree pin at ss, own check
+     - 0.394 ns (6 ps)
+     - 0.376 ns (24 ps)
+     - at least 20 ps: held
+   * - setup at ss, aged; hold at ff (sign-off)
+     - +0.699 ns; +0.088 ns
+     - +0.675 ns; +0.089 ns
+     -
+
+The project's own checks on route 21 (on the parasitics of ``build/signoff/wk_compact_15``, which was extracted from
+the same DEF) and the floorplan check of the final layout:
+
+.. code-block:: text
+
+   CHECK reset_x PASS unknown=0 samples=536
+   CHECK reset_x_netlist PASS unknown=0 samples=536
+   CHECK scan_shift PASS lengths=1501,1501,1501,1501,1500,1500,1500,47
+   CHECK clock_slew PASS worst=0.376ns at ss_100C_1v60/func:clock_level2_22/A
+   CHECK clock_nets FAIL nets=118 off_rule=1
+   CHECK aging_slack PASS wns=0.675 tns=0.000 unaged_wns=1.148 unaged_tns=0.000 hold=0.089
+   CHECK signal_layers PASS nets_on_met5=0 met5_um=0.0
+   floorplan check: PASS (scan_enable_tree 11714 of 11714 scan enables reached, 1 pin on the port's own net)
+
+The whole sign-off of route 21 (``build/signoff/wk_compact_21``) passed lock, design, size, structure, placement,
+crossings, routing, equivalence, grid, bench, power and LVS, and its antenna check found no net (the pending row for
+the scan inputs now matches nothing). It stopped at coverage when the machine's disk filled, so mutants, coverage,
+gate-level simulation, the RTL check, the record and the timing checks of that run did not complete. A second run of
+the rest (``build/signoff/wk_compact_21b``) passed macros, corners, exceptions, constrained, sdc and IR drop (0.61%
+at worst) and DRC.
+
+``clock_nets`` fails on one net, ``clock_level4_0_out``, the bank inverter's net among the hubs: 3.0 um of met4 at the
+default width (``met4 TAPER ( 1318735 1021700 ) ( 1321750 * )``). The last widening pass left this net with wire below
+met4, so the clock-layer stage routed it again from new global routes, and that stage takes its own wires as they
+are. Route 10 had nothing for that stage to route again. A cure would be one more widening pass, with the router's
+mend, ahead of the finish. A trial of that pass on a copy of route 21's database drew 25 segments at full width and
+gave ``CHECK clock_nets PASS nets=118 off_rule=0``, but its sign-off stopped when the disk filled, so its skew, slew and
+antennas are unknown. It is not in the scripts, since the route after the clock ECO on route 20 moved the skew by
+45 ps.
 
 Margins against release 1.3
 ---------------------------

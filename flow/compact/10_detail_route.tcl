@@ -10,8 +10,47 @@ source flow/settings.tcl
 load_corners 9_global_route $repair_corners
 set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 
+# The sign-off checks antennas with the open tool, which reads some nets over the rule that the router's own check
+# passes: the kit's cell views give the diode a gate area as well as its diffusion, and the own check counts that
+# into the gate area of every net that holds a diode, while the sign-off's views give the diffusion alone. On the
+# first layout with split gate copies, net10775 reached a met4 side-area ratio of 3,126 against 3,092 at
+# u_matrix_store._2051_/B, where the own check read 703. Each gate pin that the open tool names gets a diode in the
+# next row, and its net is routed again.
+proc mend_antennas {stage} {
+  set report $::result_dir/$stage.antenna_open.rpt
+  for {set try 1} {$try <= $::route_diode_tries} {incr try} {
+    write_def $::result_dir/$stage.antenna.def
+    set ::env(ANTENNA_DEF) $::result_dir/$stage.antenna.def
+    set ::env(ANTENNA_REPORT) $report
+    exec openroad -threads 4 -no_init -exit flow/compact/antenna_check.tcl > $::result_dir/logs/${stage}_antenna_$try.log 2>@1
+    set found [antenna_violations $report]
+    puts "antenna check of the open tool after $stage, try $try: [llength $found] gate pins over the rule"
+    if {[llength $found] == 0} {
+      return
+    }
+    if {$try == $::route_diode_tries} {
+      error "antenna violations left for the open tool's check: [join [lmap entry $found {join [lrange $entry 1 2] /}] {, }]"
+    }
+    global_route -start_incremental
+    place_pin_diodes $found
+    foreach entry $found {
+      set net [[ord::get_db_block] findNet [lindex $entry 0]]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    route_and_mend ${stage}_antenna
+    check_placement -verbose
+  }
+}
+
+# The antenna diodes go in before the clock ECO, whose extraction then sees the signal routes as they stay: a route
+# again after the ECO moved the clock nets' neighbours, and the skew on the sign-off's parasitics went from 0.591 to
+# 0.636 ns
 route_and_mend 10_detail_route
 check_placement -verbose
+mend_antennas 10_detail_route
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -306,7 +345,9 @@ if {[llength $restored] > 0} {
   global_route -end_incremental -congestion_report_file $result_dir/10_clock_eco.congestion.rpt
   route_and_mend 10_clock_eco
   check_placement -verbose
+  mend_antennas 10_clock_eco
 }
+
 global_connect
 
 write_db $result_dir/10_detail_route.odb

@@ -9,6 +9,40 @@ estimate_parasitics -placement
 # scan_en is held by case analysis in the functional mode, so its tree needs -case_ports
 repair_design -case_ports
 
+# Input port buffers beside their pins. Repair puts a port's buffer by its loads, and the port net then runs the
+# whole way on met4 into one small gate: on the release build scan_in[4] and scan_in[7] reached a met4 side-area
+# ratio of 5,536 and 5,611 at their buffers, where a diode_2 lifts the limit only from 400 to 2,774. Beside the pin
+# the buffer drives the long wire instead.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set inst [[lindex $loads 0] getInst]
+  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  if {$cell eq "" || ![get_property $cell is_buffer]} {
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set box [$inst getBBox]
+  if {abs([$pin xCenter] - [$box xCenter]) + abs([$pin yCenter] - [$box yCenter]) <= $port_buffer_reach * $dbu} {
+    continue
+  }
+  set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [$box getDX])}]
+  set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [$box getDY])}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "input port buffers moved beside their pins: $moved"
+
 set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 detailed_placement
 check_placement -verbose

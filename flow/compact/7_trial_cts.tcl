@@ -27,3 +27,6 @@ exec grep -E {^(leaf buffers|clock tree level|clock trunk|clock nets above)} $re
 set ::env(SPARE_TREE_DIR) $tree_dir
 exec [info nameofexecutable] -exit flow/compact/spare_clock.tcl > $result_dir/logs/7_spare_clock.log 2>@1
 exec grep -E {^spare flops} $result_dir/logs/7_spare_clock.log >@ stdout
+
+exec [info nameofexecutable] -exit flow/compact/gate_split.tcl > $result_dir/logs/7_gate_split.log 2>@1
+exec grep -E {^gate copies split} $result_dir/logs/7_gate_split.log >@ stdout

@@ -62,8 +62,9 @@ set clock_eco_guard 0.12
 set clock_sram_delay_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
   sky130_fd_sc_hd__clkdlybuf4s25_2}
 
-# Spare cells for metal-only changes (doc/spare_plan.rst): 40 modules of 23 cells and a tie cell, one in every
-# 400 um bin of the core that holds logic and the rest by logic area
+# Spare cells for metal-only changes (doc/spare_plan.rst): 40 modules of 25 cells and a tie cell, one in every
+# 400 um bin of the core that holds logic and the rest by logic area. Each module holds four buffers, since the
+# metal-only change of ECO 2 ran out of buffers first, for its long new nets and the old nets that it widened.
 set spare_modules 40
 set spare_bin 400.0
 set spare_row_width 40.0
@@ -81,7 +82,19 @@ set spare_kinds {
   xor2 sky130_fd_sc_hd__xor2_1
   buf sky130_fd_sc_hd__buf_4
 }
-set spare_counts {ff 4 mux2 4 nand2 2 nor2 2 and2 2 or2 2 inv 2 aoi21 1 oai21 1 xor2 1 buf 2}
+set spare_counts {ff 4 mux2 4 nand2 2 nor2 2 and2 2 or2 2 inv 2 aoi21 1 oai21 1 xor2 1 buf 4}
+
+# An input port buffer farther than this from its pin moves beside it (flow/compact/6_detail_place.tcl)
+set port_buffer_reach 50.0
+
+# Gate copies of the register banks. The frozen stage groups up to 11 registers within 100 um for a gate copy, and
+# on the derivative the register port's coefficient banks and the matrix store came out as groups of nine spread over
+# 84 to 99 um, whose sdlclkp_4 copies gave the worst register clock-pin slew at the typical corner (151.5 ps, 9 pins
+# over 150 ps) and the latest sinks (0.59 ns through the gate at the slow corner). A copy of more registers than this
+# spread wider than this is split in two once the tree is built (flow/compact/gate_split.tcl): 144 copies, and the
+# worst pin at the typical corner came to 135 ps.
+set clock_gate_split_fanout 7
+set clock_gate_split_span 70.0
 
 # Leaf slew limit of the trim at the slow corner. Release 1.3's 0.23 ns came out at 149.0 ps at the typical corner's
 # register clock pins, 1 ps under the 150 ps limit; 0.22 ns aims at about 143 ps.
