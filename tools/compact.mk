@@ -14,9 +14,11 @@ COMPACT_LEVEL = LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) LAYOUT_NETLIST=$(ECO_SYNTH_DIR)
 	LAYOUT_LEVEL_SETTINGS=flow/compact/settings.tcl LAYOUT_LEVEL_SCRIPTS=flow/compact LAYOUT_CPUS=$(COMPACT_CPUS) \
 	VIEWS_DIR=$(COMPACT_VIEWS_DIR) CHECK_SPEF_DIR=$(COMPACT_SIGNOFF_DIR)/parasitics
 
-# The detailed placement adds the spare cells, and the trial tree stage runs the frozen one without them
+# The detailed placement adds the spare cells, the trial tree stage runs the frozen one without them and splits wide
+# gate copies, and the detailed route stage runs the open tool's antenna check
 $(COMPACT_LAYOUT_DIR)/6_detail_place.odb: $(call stamp,flow/compact/spares.tcl flow/spare_sites.py)
-$(COMPACT_LAYOUT_DIR)/7_trial_cts.odb: $(call stamp,flow/7_trial_cts.tcl flow/compact/spare_clock.tcl)
+$(COMPACT_LAYOUT_DIR)/7_trial_cts.odb: $(call stamp,flow/7_trial_cts.tcl flow/compact/spare_clock.tcl flow/compact/gate_split.tcl)
+$(COMPACT_LAYOUT_DIR)/10_detail_route.odb: $(call stamp,flow/compact/extract_drawn.tcl flow/compact/antenna_check.tcl)
 
 .PHONY: compact-lock compact-place compact-trial compact-route compact-gds compact-views compact-early compact-equivalence \
 	compact-signoff compact-checks compact-checks-clock compact-check-floorplan compact-picture compact-reports \
@@ -59,7 +61,7 @@ compact-equivalence: compact-place eco-sources
 # sign-off fails, and any failure fails the target
 compact-signoff: eco-sources compact-views
 	status=0; \
-	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) --out $(COMPACT_SIGNOFF_DIR) || status=1; \
+	$(SIGNOFF) run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(COMPACT_SIGNOFF_DIR) || status=1; \
 	$(MAKE) compact-checks || status=1; \
 	$(MAKE) compact-checks-clock || status=1; \
 	$(MAKE) compact-check-floorplan || status=1; \
