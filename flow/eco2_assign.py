@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Spare cells for a mapped ECO cone: each new register and each mapped gate takes the nearest free spare of its
-kind to the pins that it connects to, flops first."""
+"""Spare cells for a mapped ECO cone: the gates in front of changed inputs first, then each register group with
+its load multiplexers, then the other gates, each on the nearest free spare of its kind; exchanges then shorten
+the wire that weak drivers carry, and a net still too long for its driver takes a spare buffer beside it."""
 
 import argparse
 import collections
@@ -12,16 +13,28 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "scripts" / "checks"))
 from netlist import Netlist, read_liberty_cells  # noqa: E402
 
+# Weight of the wire on a net that reaches a gate in front of a changed input, in the exchanges
+TIMED_WEIGHT = 3.0
+
 # Nets of more pins than this (reset, scan enable) pull on no cell's place
 PULL_FANOUT = 16
 ROUNDS = 8
 SPARE_FLOP = "sky130_fd_sc_hd__sdfrtp_1"
 
-# A _1 output reaches the 0.75 ns slew limit at about 216 um of wire, so a longer new net gets a spare buffer
+# Wire (spanning tree) at which a driver of size 1 reaches the 0.75 ns slew limit at ss, from the extracted first
+# layouts: about 180 um for a cell with an output stage (and2_1 at 212 um gave 0.83 ns), 150 um for a NAND, a NOR
+# or the spare flop (sdfrtp_1 at 195 um gave 0.78 ns) and 100 um for an AOI, OAI or a stack of three or four
+# (o21ai_0 at 152 um gave 1.77 ns). Each load pin past the first counts as PIN_SPAN of wire. A longer net takes a
+# spare buffer, and a stronger driver reaches further in proportion to its size.
 BUFFER = "sky130_fd_sc_hd__buf_4"
-BUFFER_SPAN = 200.0
+BUFFER_SPAN = 180.0
+WEAK_SPANS = [(re.compile(r"(a\d+oi|o\d+ai|and[34]|or[34]|nand[34]|nor[34])"), 100.0),
+              (re.compile(r"(inv|nand2|nor2|clkinv|sdfrtp|dfrtp)_"), 150.0)]
+PIN_SPAN = 10.0
+MULTIPLEXER = "sky130_fd_sc_hd__mux2_1"
 
-# A buffer further than this from the driver would only lengthen the driver's own wire
+# A buffer further than this from the driver would only lengthen the driver's own wire, unless the driver can
+# carry the way to it
 BUFFER_REACH = 100.0
 
 # Spares counted as near the cone
@@ -35,6 +48,7 @@ FROZEN_WIRE = re.compile(r"\b(met4|met5|M3M4_PR\w*|M4M5_PR\w*|via3_\w+|via4_\w+)
 def read_def(path, sizes):
     """Cell centres in um and the pins of every net, from a DEF."""
     places = {}
+    masters = {}
     pins = collections.defaultdict(list)
     spelled = {}
     frozen = set()
@@ -60,6 +74,7 @@ def read_def(path, sizes):
                     if orientation in ("E", "W", "FE", "FW"):
                         width, height = height, width
                     places[name.replace("\\", "")] = (int(x) / scale + width / 2, int(y) / scale + height / 2)
+                    masters[name.replace("\\", "")] = master
                     spelled[name.replace("\\", "")] = name
             elif section == "nets":
                 match = re.match(r"\s*-\s+(\S+)", line)
@@ -79,7 +94,7 @@ def read_def(path, sizes):
                     frozen.add(net)
                 if ";" in line:
                     net = None
-    return places, pins, spelled, frozen
+    return places, masters, pins, spelled, frozen
 
 
 def read_sizes(path):
@@ -101,6 +116,21 @@ def manhattan(a, b):
 
 def mean(points):
     return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+
+
+def tree_length(points):
+    """Length of the shortest Manhattan spanning tree, a closer guess of a routed net than its half-perimeter."""
+    if len(points) < 2:
+        return 0.0
+    reached = [points[0]]
+    waiting = list(points[1:])
+    total = 0.0
+    while waiting:
+        length, point = min((min(manhattan(point, other) for other in reached), point) for point in waiting)
+        total += length
+        reached.append(point)
+        waiting.remove(point)
+    return total
 
 
 def half_perimeter(points):
@@ -126,12 +156,14 @@ def main():
     patch = json.loads(Path(arguments.patch).read_text())
     ports = json.loads(Path(arguments.ports).read_text())
     cells = read_liberty_cells(arguments.liberty)
-    places, net_pins, spelled, frozen = read_def(arguments.def_file, read_sizes(arguments.lef))
+    places, masters, net_pins, spelled, frozen = read_def(arguments.def_file, read_sizes(arguments.lef))
     mapped = Netlist(arguments.mapped, "eco2_cone")
 
-    # Spares by kind, and the module of each
+    # Spares by kind, and the module of each. A used spare's inputs leave its module's tie nets, which are then
+    # routed again on met1 to met3, so a module whose tie net has wire on via3 or above is left alone.
     spares = collections.defaultdict(list)
     module_of = {}
+    held_modules = set()
     for line in Path(arguments.spares).read_text().split("\n"):
         if not line.strip():
             continue
@@ -139,6 +171,9 @@ def main():
         if name not in places:
             sys.exit(f"spare {name} is not in {arguments.def_file}")
         module_of[name] = int(module)
+        if f"spare_{int(module):02d}_lo" in frozen or f"spare_{int(module):02d}_hi" in frozen:
+            held_modules.add(int(module))
+            continue
         spares[master].append(name)
 
     # Layout nets that a cell may join, each with every net of the same function
@@ -225,6 +260,22 @@ def main():
     position = {}
     assigned = {}
 
+    def reach(master):
+        size = re.search(r"_(\d+)$", master)
+        size = max(int(size.group(1)), 0.5) if size else 1.0
+        base = master.replace("sky130_fd_sc_hd__", "")
+        span = next((value for pattern, value in WEAK_SPANS if pattern.match(base)), BUFFER_SPAN)
+        return span * size
+
+    def layout_driver(net):
+        for instance, pin in net_pins.get(net, []):
+            master = masters.get(instance)
+            if master in cells and cells[master]["pins"].get(pin, (None,))[0] == "output":
+                return instance, master
+        return None
+
+    # A layout net whose driver is weak (an o21ai_0 of the read multiplexer, an or4_1) pulls the cell towards that
+    # driver, as many times harder as the driver is weaker than a _1 cell with an output stage
     def target(name):
         points = []
         for pin, net in items[name]["pins"].items():
@@ -235,6 +286,10 @@ def main():
                 if not choices:
                     sys.exit(f"layout net {net} has no placed pin")
                 if len(net_pins.get(net, [])) > PULL_FANOUT:
+                    continue
+                driver = layout_driver(net)
+                if driver is not None and reach(driver[1]) < BUFFER_SPAN and driver[0] in places:
+                    points += [places[driver[0]]] * round(2 * BUFFER_SPAN / reach(driver[1]))
                     continue
                 here = position.get(name)
                 points.append(min(choices, key=lambda point: manhattan(point, here)) if here else mean(choices))
@@ -260,6 +315,8 @@ def main():
 
     free = {kind: list(names) for kind, names in spares.items()}
     distance = {}
+    wanted = {}
+    group_of_flops = []
 
     def take(name):
         kind = items[name]["kind"]
@@ -269,25 +326,63 @@ def main():
         spare = min(free[kind], key=lambda candidate: (manhattan(places[candidate], point), candidate))
         free[kind].remove(spare)
         assigned[name] = spare
+        wanted[name] = point
         distance[name] = manhattan(places[spare], point)
         position[name] = places[spare]
 
-    # Gates that drive a changed input go first, each beside that input (the force multiplexers sit on a timed
-    # path into matrix_stage2), then the flops, then the rest
+    # Gates that drive a changed input go first, each between that input and the driver of the old net that it
+    # takes over (the force multiplexers sit on a timed path into the row read), then the flops, then the rest.
+    # The old driver is often a small cell of the read multiplexer, which can carry only a short wire.
     names = sorted(items)
     settle(names)
     middle = mean([position[name] for name in names])
     drivers_first = [name for name in names
                      if any(items[name]["pins"].get(pin) in fixed_loads for pin in items[name]["outputs"])]
+    old_driver = collections.defaultdict(list)
+    for entry in patch["reconnect"]:
+        old_driver[taken_from_layout.get(entry["net"], entry["net"])] += [
+            places[instance] for instance, pin in net_pins.get(entry["old_net"], [])
+            if instance in places and instance in masters and masters[instance] in cells
+            and cells[masters[instance]]["pins"].get(pin, (None,))[0] == "output"]
     for name in drivers_first:
         outputs = [items[name]["pins"].get(pin) for pin in items[name]["outputs"]]
-        position[name] = mean([point for net in outputs for point in fixed_loads.get(net, [])])
+        position[name] = mean([point for net in outputs for point in fixed_loads.get(net, []) + old_driver[net]])
         take(name)
     flops = [name for name in names if items[name]["kind"] == SPARE_FLOP]
-    settle(flops)
+    settle(names)
+
+    # Register groups: the flops whose load multiplexers share a select (an enable), or, for flops without one,
+    # whose outputs meet at the multiplexers of one select. A group with its multiplexers takes the spares nearest
+    # its middle, so that it fills one or two modules and its enable runs to them alone.
+    def select_of(name):
+        item = items[name]
+        return item["pins"].get("S") if item["kind"] == MULTIPLEXER else None
+    load_mux = {}
+    group_key = {}
     for name in flops:
-        take(name)
-    gates = [name for name in names if name not in flops and name not in drivers_first]
+        driver = driven.get(items[name]["pins"].get("D"))
+        if driver and select_of(driver) and driver not in drivers_first:
+            load_mux[name] = driver
+            group_key[name] = select_of(driver)
+            continue
+        output = items[name]["pins"].get("Q")
+        selects = sorted({select_of(other) for other in on_net.get(output, []) if select_of(other)})
+        group_key[name] = selects[0] if selects else name
+    groups = collections.defaultdict(list)
+    for name in flops:
+        groups[group_key[name]].append(name)
+    for key in sorted(groups, key=lambda key: (-len(groups[key]), key)):
+        members = groups[key] + [load_mux[name] for name in groups[key] if name in load_mux]
+        anchor = mean([position[name] for name in members])
+        for name in groups[key]:
+            position[name] = anchor
+            take(name)
+        for name in members[len(groups[key]):]:
+            position[name] = anchor
+            take(name)
+        group_of_flops.append((key, members))
+    gates = [name for name in names if name not in flops and name not in drivers_first
+             and name not in load_mux.values()]
     settle(gates)
 
     # Gates with the most placed neighbours go first; the rest settle again after each
@@ -306,6 +401,73 @@ def main():
         take(name)
         waiting.remove(name)
         settle(waiting)
+
+    # Exchanges: a cell moves to a free spare of its kind, or trades places with a cell of its kind, where that
+    # shortens the wire that the weakest drivers must carry. Each net costs its length over what its driver
+    # reaches (a net within reach costs little), so that the moves spend the spare places where slew is short.
+    def net_cost(net):
+        if net.startswith("'") or len(net_pins.get(net, [])) > PULL_FANOUT:
+            return 0.0
+        points = [places[assigned[other]] for other in on_net.get(net, []) if other in assigned]
+        points += fixed_loads.get(net, [])
+        if net in driven:
+            carried = reach(items[driven[net]]["kind"])
+        else:
+            driver = layout_driver(net)
+            carried = reach(driver[1]) if driver else BUFFER_SPAN
+            points += pin_places(net)
+        length = tree_length(points) + PIN_SPAN * max(0, len(points) - 2)
+        cost = max(0.0, length / carried - 1.0) + 0.05 * length / carried
+        return cost * (TIMED_WEIGHT if timed & set(on_net.get(net, [])) else 1.0)
+
+    def cost_of(names_moved):
+        nets = {net for name in names_moved for net in items[name]["pins"].values()}
+        return sum(net_cost(net) for net in nets)
+
+    # Nets of the gates that drive a changed input lie on timed paths of the layout (the row read behind the force
+    # multiplexers, the read-back into held_rdata), so their wire counts more
+    timed = set(drivers_first)
+    exchange_radius = 300.0
+    exchanges = 0
+    for _ in range(ROUNDS):
+        improved = False
+        for name in names:
+            kind = items[name]["kind"]
+            here = assigned[name]
+            before = cost_of([name])
+            best = (before - 1e-6, None, None)
+            for candidate in free.get(kind, []):
+                if manhattan(places[candidate], places[here]) > exchange_radius:
+                    continue
+                assigned[name] = candidate
+                best = min(best, (cost_of([name]), candidate, None))
+            assigned[name] = here
+            for other in names:
+                if other == name or items[other]["kind"] != kind:
+                    continue
+                if manhattan(places[assigned[other]], places[here]) > exchange_radius:
+                    continue
+                pair_before = cost_of([name, other])
+                assigned[name], assigned[other] = assigned[other], here
+                gain = cost_of([name, other]) - pair_before
+                assigned[name], assigned[other] = here, assigned[name]
+                best = min(best, (before + gain, None, other))
+            if best[1] is not None:
+                free[kind].remove(best[1])
+                free[kind].append(here)
+                assigned[name] = best[1]
+            elif best[2] is not None:
+                other = best[2]
+                assigned[name], assigned[other] = assigned[other], here
+            else:
+                continue
+            exchanges += 1
+            improved = True
+        if not improved:
+            break
+    for name in names:
+        position[name] = places[assigned[name]]
+        distance[name] = manhattan(places[assigned[name]], wanted[name])
 
     # Connections, with each layout net taken as its nearest equal net, and constants on the module's tie net
     connections = []
@@ -326,42 +488,72 @@ def main():
                 new_nets.add(net)
             connections.append((spare, pin, net))
 
-    # A new net that a _1 output drives over more than BUFFER_SPAN takes the nearest free buf_4, beside its driver
+    # A net that its driver cannot carry over its new length takes the nearest free buf_4 beside that driver: a
+    # new net moves all its loads to the buffer, and a layout net moves only its new spare pins, so that its old
+    # loads keep their timing. The nets most over their driver's reach go first.
     def span(net):
         points = [places[spare] for spare, _, other in connections if other == net] + fixed_loads.get(net, [])
-        return half_perimeter(points)
+        if net not in new_nets:
+            points += pin_places(net)
+        return tree_length(points) + PIN_SPAN * max(0, len(points) - 2)
 
     item_of = {assigned[name]: name for name in names}
+    candidates = []
+    for net in sorted(new_nets):
+        drivers = [spare for spare, pin, other in connections
+                   if other == net and pin in items[item_of[spare]]["outputs"]]
+        if drivers and items[item_of[drivers[0]]]["kind"] != BUFFER:
+            kind = items[item_of[drivers[0]]]["kind"]
+            candidates.append((span(net) / reach(kind), net, drivers[0], places[drivers[0]]))
+    for net in sorted({other for _, _, other in connections} - new_nets):
+        if net.startswith("'") or net.startswith("spare_"):
+            continue
+        driver = layout_driver(net)
+        if driver is None:
+            continue
+        before = tree_length(pin_places(net))
+        if span(net) - before < BUFFER_SPAN / 4 and span(net) <= reach(driver[1]) * 2:
+            continue
+        candidates.append((span(net) / reach(driver[1]), net, driver[0], places[driver[0]]))
+
     buffers = []
     unbuffered = []
-    for net in sorted(new_nets):
-        drivers = [(spare, pin) for spare, pin, other in connections
-                   if other == net and pin in items[item_of[spare]]["outputs"]]
-        if not drivers or span(net) <= BUFFER_SPAN or not free.get(BUFFER):
-            continue
-        spare, pin = drivers[0]
-        if not items[item_of[spare]]["kind"].endswith("_1"):
+    for ratio, net, driver, driver_place in sorted(candidates, key=lambda entry: (-entry[0], entry[1])):
+        if ratio <= 1.0:
             continue
         length = span(net)
-        buffer = min(free[BUFFER], key=lambda candidate: (manhattan(places[candidate], places[spare]), candidate))
-        if manhattan(places[buffer], places[spare]) > BUFFER_REACH:
+        # The driver keeps its old wire and gains the way to the buffer, which it must still carry
+        kind = items[item_of[driver]]["kind"] if driver in item_of else masters[driver]
+        stub = max(BUFFER_REACH, reach(kind) - (0.0 if net in new_nets else tree_length(pin_places(net))))
+        buffer = min(free.get(BUFFER, []), key=lambda candidate: (manhattan(places[candidate], driver_place),
+                                                                  candidate), default=None)
+        # A buffer beyond that still serves where the driver's share of the wire stays well under its present one
+        before = 0.0 if net in new_nets else tree_length(pin_places(net))
+        if buffer is not None and manhattan(places[buffer], driver_place) > stub and \
+                (manhattan(places[buffer], driver_place) + before) / reach(kind) < min(ratio, 1.5):
+            stub = manhattan(places[buffer], driver_place)
+        if buffer is None or manhattan(places[buffer], driver_place) > stub:
             unbuffered.append((net, length))
             continue
         free[BUFFER].remove(buffer)
         buffered = f"{net}_buffered"
-        connections = [(other_spare, other_pin, buffered if other == net and (other_spare, other_pin) != (spare, pin)
-                        else other) for other_spare, other_pin, other in connections]
+        if net in new_nets:
+            connections = [(other_spare, other_pin, buffered if other == net and other_spare != driver else other)
+                           for other_spare, other_pin, other in connections]
+            if net in fixed_loads:
+                fixed_loads[buffered] = fixed_loads.pop(net)
+                reconnect = [(instance, load_pin, buffered if other == net else other)
+                             for instance, load_pin, other in reconnect]
+        else:
+            connections = [(other_spare, other_pin, buffered if other == net else other)
+                           for other_spare, other_pin, other in connections]
         connections += [(buffer, "A", net), (buffer, "X", buffered)]
-        if net in fixed_loads:
-            fixed_loads[buffered] = fixed_loads.pop(net)
-            reconnect = [(instance, load_pin, buffered if other == net else other)
-                         for instance, load_pin, other in reconnect]
         new_nets.add(buffered)
         name = f"{arguments.prefix}buffer_{len(buffers)}"
         items[name] = {"kind": BUFFER, "pins": {"A": net, "X": buffered}, "outputs": {"X"}}
         assigned[name] = buffer
         item_of[buffer] = name
-        distance[name] = manhattan(places[buffer], places[spare])
+        distance[name] = manhattan(places[buffer], driver_place)
         names.append(name)
         buffers.append((net, buffer, length))
 
@@ -402,8 +594,9 @@ def main():
                      if manhattan(places[spare], middle) <= NEAR_RADIUS)
         near.append(f"{kind} {count} of {within}" + (" (SHORT)" if count > within else ""))
     summary = [
-        f"eco2 assign: {len(flops)} flops, {len(gates) + len(drivers_first)} gates and {len(buffers)} buffers on "
-        f"spares of {len(modules)} modules, {len(taken_from_layout)} inverters taken from the layout",
+        f"eco2 assign: {len(flops)} flops, {len(names) - len(flops) - len(buffers)} gates and {len(buffers)} buffers "
+        f"on spares of {len(modules)} modules, {len(taken_from_layout)} inverters taken from the layout, "
+        f"{exchanges} exchanges",
         "kinds: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())),
         "modules: " + ", ".join(f"spare_{module:02d} {count}" for module, count in sorted(modules.items())),
         f"distance: mean {sum(distance.values()) / len(distance):.1f} um, largest {max(distance.values()):.1f} um "
@@ -413,6 +606,10 @@ def main():
         "long, no free buffer near the driver: "
         + (", ".join(f"{net} ({length:.0f} um)" for net, length in unbuffered) or "none"),
         "layout nets joined that have wire on via3 or above: " + (", ".join(sorted(on_frozen)) or "none"),
+        "modules left alone, their tie nets having wire on via3 or above: "
+        + (", ".join(f"spare_{module:02d}" for module in sorted(held_modules)) or "none"),
+        "register groups: " + "; ".join(f"{len(members)} cells on " + ", ".join(
+            sorted({f"spare_{module_of[assigned[name]]:02d}" for name in members})) for _, members in group_of_flops),
         f"needed of the spares within {NEAR_RADIUS:.0f} um of the cone's middle ({middle[0]:.0f}, {middle[1]:.0f}): "
         + ", ".join(near),
     ]

@@ -175,8 +175,14 @@ def main():
     parser.add_argument("--spares", help="pattern of spare cells of the layout, which the new netlist lacks")
     parser.add_argument("--rectify", action="store_true",
                         help="keep the old cone of a changed input where a multiplexer or one added term mends it")
-    parser.add_argument("--frozen-def", help="DEF whose nets with wire on via3 or above are never a point of an "
-                        "inner rectification, since that net loses a pin and is routed again")
+    parser.add_argument("--frozen-def", help="DEF whose nets with wire on via3 or above are never read by new "
+                        "logic nor a point of an inner rectification, since such a net is routed again")
+    parser.add_argument("--rare", type=int, default=RARE,
+                        help="fewest patterns of each value at which a new net is taken as equal to a layout net; a "
+                        "register write strobe shows in fewer than the default, and the final netlist is proved equal")
+    parser.add_argument("--substitute", action="store_true",
+                        help="mend the inputs that no rectification mends by one gate on each of a few register "
+                        "outputs of their old cones, between the old output and new registers")
     parser.add_argument("--equivalents", action="store_true",
                         help="list the layout nets equal to each cut net, and its complement, for a choice by distance")
     arguments = parser.parse_args()
@@ -214,12 +220,28 @@ def main():
         if synth.signature(net) != layout.signature(layout.outputs[port]):
             raise SystemExit(f"output {port} changes; only register inputs are patched")
 
-    # Every net of the layout by signature; complements are reached through a new inverter
+    frozen_wire = set()
+    if arguments.frozen_def:
+        net = None
+        with open(arguments.frozen_def) as source:
+            for line in source:
+                match = re.match(r"\s*-\s+(\S+)", line)
+                if match:
+                    net = match.group(1).replace("\\", "")
+                if net is not None and re.search(r"\b(met4|met5|M3M4_PR\w*|M4M5_PR\w*|via3_\w+|via4_\w+)\b", line):
+                    frozen_wire.add(net)
+                if ";" in line:
+                    net = None
+
+    # Every net of the layout by signature; complements are reached through a new inverter. A net with wire on
+    # via3 or above is never taken, since a net that gains pins is routed again on the ECO's layers; where every
+    # equal net has such wire, the complement or a copy of the gates serves.
     by_signature = {}
     equal_nets = {}
     for net in list(layout.drivers) + list(layout.inputs):
         signature = layout.signature(net)
-        if not RARE <= bin(signature).count("1") <= PATTERNS - RARE:
+        ones = bin(signature).count("1")
+        if not arguments.rare <= ones <= PATTERNS - arguments.rare or net in frozen_wire:
             continue
         by_signature.setdefault(signature, net)
         equal_nets.setdefault(signature, []).append(net)
@@ -353,19 +375,6 @@ def main():
             rectified[(register, pin)] = output
             break
 
-    frozen_wire = set()
-    if arguments.frozen_def:
-        net = None
-        with open(arguments.frozen_def) as source:
-            for line in source:
-                match = re.match(r"\s*-\s+(\S+)", line)
-                if match:
-                    net = match.group(1).replace("\\", "")
-                if net is not None and re.search(r"\b(met4|met5|M3M4_PR\w*|M4M5_PR\w*|via3_\w+|via4_\w+)\b", line):
-                    frozen_wire.add(net)
-                if ";" in line:
-                    net = None
-
     # Rectification inside the old cone: a net R of the layout, read only on the way to the changed input, whose
     # loads take R | (select & Y) or R & ~(select & Y) instead, where Y is a net of the layout (or its complement)
     # and select a new register at whose 0 the input keeps its old function (or no select at all). The rest of
@@ -412,6 +421,21 @@ def main():
     changed_by_inner = set()
     read_by_inner = set()
 
+    # Drive of a net's cell, in units of a _1 cell with an output stage. The new gate's input joins that net, so a
+    # weak driver (an o21ai_0 of a read multiplexer) would carry a wire to the nearest spare, and the new gate, a
+    # _1 cell, then drives the net's old loads, so a net of many loads counts less.
+    def drive(net):
+        if net not in layout.drivers:
+            return 0.0
+        cell = layout.netlist.instances[layout.drivers[net][0]][0].replace("sky130_fd_sc_hd__", "")
+        size = re.search(r"_(\d+)$", cell)
+        size = min(max(int(size.group(1)), 0.5) if size else 1.0, 2.0)
+        if re.match(r"(a\d+oi|o\d+ai|and[34]|or[34]|nand[34]|nor[34])", cell):
+            size *= 0.5
+        elif re.match(r"(inv|nand2|nor2|clkinv)_", cell):
+            size *= 0.8
+        return size * min(1.0, 2.0 / max(1, len(layout.loads.get(net, []))))
+
     def inner_rectify(register, pin):
         synth_net = synth_pins[(register, pin)]
         old_net = layout_pins[(register, pin)]
@@ -437,7 +461,10 @@ def main():
                 if cofactor(synth_net, {leaf_key(select): 0}) != old:
                     continue
                 wanted, care = cofactor(synth_net, {leaf_key(select): MASK}), synth.signature(select)
+            found = []
             for net in candidates:
+                if found and drive(net) <= max(drive(point) for point, *_ in found):
+                    continue
                 if net in frozen_wire:
                     continue
                 reached = reach(net, target)
@@ -460,7 +487,7 @@ def main():
                     if bin(goal).count("1") < INNER_RARE or bin(region & ~goal).count("1") < RARE:
                         continue
                     for other, signature in layout_nets:
-                        if other in reached or other in changed_by_inner:
+                        if other in reached or other in changed_by_inner or other in frozen_wire:
                             continue
                         if signature & region == goal:
                             term = "I2"
@@ -470,9 +497,15 @@ def main():
                             continue
                         term = f"(I1 & {term})" if select is not None else term
                         function = f"I0 | {term}" if form == "or" else f"I0 & ~{term}"
-                        changed_by_inner.update(reached)
-                        read_by_inner.update({net, other})
-                        return net, select, other, function
+                        found.append((net, other, function, reached))
+                        break
+                    if found and found[-1][0] == net:
+                        break
+            if found:
+                net, other, function, reached = max(found, key=lambda entry: drive(entry[0]))
+                changed_by_inner.update(reached)
+                read_by_inner.update({net, other})
+                return net, select, other, function
         return None
 
     inner = {}
@@ -496,8 +529,136 @@ def main():
             if output_pins(layout.netlist.instances[instance][0])
             or layout.is_register(layout.netlist.instances[instance][0])]
 
+    # Substitution at register outputs: where the new netlist computes a gate between an old register's output
+    # and new registers, which reads the old output while one new register reads 0, and where that gate in place
+    # of the old output mends every remaining input at once, the gate goes on the output and its functional loads
+    # move to it. Scan inputs stay on the register's own output, so that the chain is unchanged.
+    substituted = set()
+    substitution = None
+    remaining = [(register, pin) for register, pin in changed if (register, pin) not in rectified
+                 and (register, pin) not in inner]
+    if arguments.substitute and remaining:
+        register_outputs = {}
+        for net in layout.drivers:
+            cell = layout.netlist.instances[layout.drivers[net][0]][0]
+            if layout.is_register(cell) and net in layout.signatures:
+                register_outputs.setdefault(layout.signatures[net], net)
+
+        def cone_size(net):
+            seen = set()
+            stack = [synth.netlist.net(net)]
+            while stack:
+                current = stack.pop()
+                if current in seen or current not in synth.drivers:
+                    continue
+                cell, pins = synth.netlist.instances[synth.drivers[current][0]]
+                if synth.is_register(cell):
+                    continue
+                seen.add(current)
+                stack += [synth.netlist.net(bits[0]) for input_pin, bits in pins.items()
+                          if bits and cells[cell]["pins"].get(input_pin, (None,))[0] == "input"]
+            return len(seen)
+
+        # Gates of the new netlist in the remaining inputs' cones, by the old output they replace, the smallest
+        # cone for each
+        found = {}
+        seen = set()
+        stack = [synth.netlist.net(synth_pins[key]) for key in remaining]
+        while stack:
+            net = stack.pop()
+            if net in seen or net not in synth.drivers:
+                continue
+            seen.add(net)
+            cell, pins = synth.netlist.instances[synth.drivers[net][0]]
+            if synth.is_register(cell):
+                continue
+            stack += [synth.netlist.net(bits[0]) for input_pin, bits in pins.items()
+                      if bits and cells[cell]["pins"].get(input_pin, (None,))[0] == "input"]
+            leaves = [leaf for leaf in new_leaves(net) if synth.drivers[leaf][1] == "Q"]
+            if not 1 <= len(leaves) <= 4:
+                continue
+            for select in leaves:
+                old_output = register_outputs.get(cofactor(net, {leaf_key(select): 0}))
+                if old_output is None:
+                    continue
+                size = cone_size(net)
+                if old_output not in found or size < found[old_output][0]:
+                    found[old_output] = (size, net, leaves)
+                break
+
+        # All of them at once must give every remaining input its new function
+        overrides = {old_output: synth.signature(net) for old_output, (_, net, _) in found.items()}
+        saved = layout.signatures
+        layout.signatures = dict(overrides)
+        try:
+            mended = all(layout.signature(layout_pins[key]) == synth.signature(synth_pins[key]) for key in remaining)
+        finally:
+            layout.signatures = saved
+        targets = {(layout_registers[register], pin) for register, pin in remaining}
+
+        def functional_loads(net):
+            """Loads of an old output other than scan inputs, or None if one reaches a register pin that is not a
+            remaining input."""
+            loads = [(instance, load_pin) for instance, load_pin in layout.loads.get(net, [])
+                     if load_pin not in ("SCD", "SCE")]
+            for instance, load_pin in loads:
+                cell, pins = layout.netlist.instances[instance]
+                if layout.is_register(cell):
+                    if (instance, load_pin) not in targets:
+                        return None
+                    continue
+                for output in output_pins(cell):
+                    if pins.get(output) and not all_reach_targets(layout.netlist.net(pins[output][0])):
+                        return None
+            return loads
+
+        def all_reach_targets(net):
+            seen_nets = set()
+            stack = [net]
+            while stack:
+                current = stack.pop()
+                if current in seen_nets:
+                    continue
+                if current in output_nets:
+                    return False
+                seen_nets.add(current)
+                for instance, load_pin in layout.loads.get(current, []):
+                    cell, pins = layout.netlist.instances[instance]
+                    if layout.is_register(cell):
+                        if (instance, load_pin) not in targets and load_pin not in ("SCD", "SCE"):
+                            return False
+                        continue
+                    stack += [layout.netlist.net(pins[output][0]) for output in output_pins(cell) if pins.get(output)]
+            return True
+
+        moves = {old_output: functional_loads(old_output) for old_output in found}
+        if mended and all(loads for loads in moves.values()):
+            for old_output, (_, net, leaves) in sorted(found.items()):
+                inputs = [layout.signatures[old_output]] + [synth.signature(leaf) for leaf in leaves]
+                minterms = truth_table(synth.signature(net), inputs)
+                if minterms is None:
+                    raise SystemExit(f"the gate substituted at {old_output} is no function of it and new registers")
+                term = " | ".join("(" + " & ".join(("" if index >> bit & 1 else "~") + f"I{bit}"
+                                                   for bit in range(len(inputs))) + ")" for index in minterms)
+                output = f"{arguments.prefix}n{len(nets_added)}"
+                nets_added.append(output)
+                gate_pins = {"I0": old_output}
+                gate_pins.update({f"I{bit + 1}": map_net(leaf) for bit, leaf in enumerate(leaves)})
+                gate_pins["Y"] = output
+                cells_added.append({"name": f"{arguments.prefix}g{len(cells_added)}", "function": term or "1'b0",
+                                    "pins": gate_pins, "from": f"substituted at {old_output}"})
+                substituted.update(remaining)
+                inner[("", old_output)] = [{"instance": instance, "pin": load_pin, "net": output, "old_net": old_output}
+                                           for instance, load_pin in moves[old_output]]
+        substitution = (f"eco cones: {len(remaining)} inputs left to substitution, {len(found)} register outputs "
+                        f"found, {'mended' if substituted else 'not mended'}")
+
     reconnect = []
+    for key in [key for key in inner if key[0] == ""]:
+        reconnect += inner[key]
     for register, pin in changed:
+        if (register, pin) in substituted:
+            continue
         if (register, pin) in inner:
             reconnect += inner[(register, pin)]
             continue
@@ -573,6 +734,8 @@ def main():
     Path(arguments.out).with_suffix(".tcl").write_text("\n".join(lines) + "\n")
     print(f"eco cones: {len(changed)} register pins changed, {len(new_registers)} registers added, "
           f"{len(cells_added)} gates added, {len(nets_added)} nets added")
+    if substitution:
+        print(substitution)
     for item in patch["changed_pins"]:
         print(f"changed pin {item}")
     return 0

@@ -129,3 +129,168 @@ each register group (the register block's five fields with their load multiplexe
 unmixing stage's five) within one or two modules beside its enable's driver, and a buffer for each widened old net
 beside that net's driver; the modules near the register block hold too few buffers for that, so the derivative's
 base layers would need more buffers per module first.
+
+Attempt 3: the force registered beside the index
+------------------------------------------------
+
+Revision 3's RTL now registers the force and the clamped index beside the matrix index (``force_stage2`` and
+``forced_stage2`` in the unmixing stage, with reset) and selects at stage 3, in front of the row read in
+``u_matrix_store``, instead of a multiplexer ahead of ``matrix_stage2``. On the derivative's routed layout the
+ratio count into ``matrix_stage2`` has +0.745 ns unaged at ss, which no multiplexer 100 um or more away can fit
+in, while the row read behind ``matrix_stage2`` has +2.03 ns. Behaviour is the same cycle for cycle. These
+attempts ran on a copy of the derivative's route 10 (40 modules of two ``buf_4``), stages of commit .
+
+The cut now finds 54 changed register inputs: the six read-back bits as before and the 48 bits of ``row_coef``
+behind the row read, with ``matrix_stage2``'s own inputs unchanged; 20 registers are new (the five fields in each
+of the register block, the stream input and the unmixing stage, then ``force_stage2`` and four bits of
+``forced_stage2``). A plain cut of the 48 inputs copies the whole row read, 1,017 gates. ``flow/eco_cones.py``
+therefore gains a substitution (``--substitute``): where the new netlist has a gate between an old register's
+output and new registers that gives the old output while one new register reads 0, and that gate in place of the
+old output mends every remaining input at once, the gate goes onto the output and its functional loads move to
+it. Scan inputs stay on the register's own output, so the chains are unchanged. For revision 3 that is one
+multiplexer on each ``matrix_stage2`` output, whose only functional load is a repair inverter
+(``rebuffer1356`` to ``rebuffer1362``), and the row read keeps its own buffering. The cone is 37 gates.
+
+.. code-block:: text
+
+   eco cones: 48 inputs left to substitution, 4 register outputs found, mended
+   eco cones: 54 register pins changed, 20 registers added, 37 gates added, 57 nets added
+   kinds: and2_1 9, inv_2 1, mux2_1 19, nand2_1 2, or2_1 9, sdfrtp_1 20 (and buf_4 by assignment)
+
+ECO 1's patch is unchanged by this: ``flow/eco_cones.py`` without the ECO 2 options writes the same
+``patch.json``, ``patch.tcl`` and log for ECO 1 byte for byte, so its splice is unchanged.
+
+The other changes, each judged on the extracted layout:
+
+- **Read-back points.** Of the points in the read multiplexer where the new term can go, the cut now takes the
+  one with the strongest driver, counted per load, instead of the one nearest the register. Bit 6 moved from
+  an ``o21ai_0`` on the held-address path (1.50 ns of its own there, 1.73 ns of slew) to ``u_csr._00605_``
+  (``nor2_4``), and bit 6's path from the held address went from -0.119 ns (3a) to +0.88 ns (3e).
+- **Tie nets.** A module whose tie net has wire on via3 or above is left alone, since a used spare's inputs
+  leave that net and it is routed again on met1 to met3 (on route 10: ``spare_11``, ``spare_19``,
+  ``spare_27`` and ``spare_33``). ``spare_27_lo`` keeps its via3 and met4 jumper, and ``frozen`` passes.
+- **Register groups.** Each group of flops whose load multiplexers share an enable, with its multiplexers, takes
+  the spares nearest its middle.
+- **Exchanges.** A cell then moves to a free spare of its kind, or trades places with a cell of its kind, where
+  that shortens the wire over what its driver reaches. The reach is about 180 um for a ``_1`` cell with an
+  output stage, 150 um for a NAND, NOR or the spare flop and 100 um for an AOI, OAI or a stack of three or
+  four, times the size, with 10 um for each load pin past the first. These figures come from the slew of the
+  extracted attempts (``and2_1`` at 212 um gave 0.83 ns, ``o21ai_0`` at 152 um gave 1.77 ns, ``sdfrtp_1`` at
+  195 um gave 0.78 ns). Nets that reach a gate in front of a changed input count three times.
+- **Buffers.** A net over its driver's reach takes the nearest free ``buf_4`` beside its driver, the worst
+  first. A layout net moves only its new spare pins to the buffer, so its old loads keep their timing. A buffer
+  farther than 100 um still serves where the driver's share of the wire drops below 1.5 of its reach, which
+  gave the CONTROL read decode ``u_csr._00703_`` (``nor2_1``) the buffer of ``spare_28``, 141 um away.
+- **Estimate.** ``flow/eco2_estimate.tcl`` runs after the rewiring, on wires estimated from placement at ss with
+  the aged derates. It is optimistic against the sign-off. On attempt 3f it gave +0.976 ns and 6 nets over 0.75
+  ns of slew, where the sign-off found +0.001 ns and 15 nets, and on 3h +1.106 ns and 3 nets against +0.315 ns
+  and 8. It serves to compare assignments before the route, and the assignment does not read it yet.
+- **Nets with upper wire.** A layout net that gains pins is routed again on met1 to met3, so it would lose any
+  via3 or met4 that it has. The cut therefore never reads such a net and takes an equal net without that wire,
+  its complement or a copy of its gates. With ``--rare 8`` it may also take a net that shows one value in as few
+  as 8 of the 65,536 patterns, such as the CONTROL write strobe. On route 10 that strobe (``u_csr._03351_``)
+  has a via3 and met4 jumper. Attempt 3d joined it and lost the jumper (the count stopped it), so the strobe is
+  made on a spare again. Attempt 3j adds the same rule for every net, after a trial on the derivative's next
+  route joined ``u_csr._00034_``, the other input of the CONTROL write strobe, and lost its jumper.
+
+Against the start DEF (``flow/eco2_count.py``) on attempt 3h:
+
+.. code-block:: text
+
+   nets_rerouted: 123
+     new: 53
+     pins changed: 67          (53 nets of logic, 14 tie nets of nine modules)
+     moved by the router: 3
+   cells changed: 0, special nets unchanged, pins unchanged
+   layers changed: mcon, met1, via, met2, via2, met3
+
+The plan's goal is 150: the new nets (53) take the place of its 40 gate outputs and 15 flop outputs, its 12 tie
+nets came to 14, its 30 existing nets and 3 reset nets to 53 with no dead logic (5 planned), and the router
+moved 3 neighbours where the plan allowed 45.
+
+The working sign-off ran ``--only slack,electrical,frozen,goals,equiv`` against route 10's DEF (``goals`` also
+reports the bench figures, which that run does not measure). The skew is the own clock report on the sign-off's
+parasitics. Route 10 has 0.679 ns of skew on its own.
+
+.. list-table:: Attempt 3 on route 10 (ss, aged; build/signoff/wk_eco2_NAME)
+   :header-rows: 1
+   :widths: 8 44 12 22 14
+
+   * - Name
+     - Change
+     - Setup
+     - Slew over 0.75 ns at ss (worst)
+     - Skew
+   * - 3a
+     - substitution, assignment of attempt 1
+     - -0.119
+     - 109 pins (3.786 ns), 5 over capacitance
+     - 0.681
+   * - 3b
+     - tie-net modules left alone, groups, buffers beside drivers
+     - -0.193
+     - 107 (4.150), 4 over capacitance
+     - 0.680
+   * - 3c
+     - exchanges
+     - -1.016
+     - 65 (5.501), 3 over capacitance
+     - 0.682
+   * - 3d
+     - write strobe from the layout
+     - not run
+     - the count failed on its met4
+     -
+   * - 3e
+     - strongest read-back point
+     - +0.150
+     - 62 (5.172), 1 over capacitance
+     - 0.683
+   * - 3f
+     - buffer for the read decode
+     - +0.001
+     - 52 (1.371)
+     - 0.683
+   * - 3g
+     - timed nets weighed three times
+     - +0.229
+     - 66 (1.351)
+     - 0.680
+   * - 3h
+     - reach of the spare flop 150 um, 10 um a load pin
+     - +0.315
+     - 25 (1.409)
+     - 0.681
+   * - 3i
+     - two inverters where no buffer is in reach
+     - +0.315
+     - 28 (1.416), 152 nets rerouted
+     - not run
+
+Every attempt from 3b on passes ``frozen`` (9 of 9 items, via3 and met4 unchanged) and ``equiv`` (6 of 6),
+and has no cell added, removed, moved or resized. Attempts 3b to 3h reroute 123 to 128 nets. Hold stays at
++0.089 ns, the derivative's own worst. Attempt 3a's ``frozen`` and ``goals`` were compared with another database
+and are not counted. The -1.016 ns of 3c is the CONTROL write into a new flop behind the read decode at 5.5 ns
+of slew. Attempt 3i gained nothing and went over the goal, since its route released 13 held nets around two
+violations and the inverter pairs added nets, so it was not kept.
+
+Attempt 3h is the best. Its ``slack`` passes (+0.315 ns at ss with aging, hold +0.089 ns), and the skew is
+0.681 ns against the derivative's own 0.679 ns, so the new wires no longer slow the register bank's leaf nets as
+in attempt 1. Its ``electrical`` still fails at ss on 25 pins of 8 nets:
+
+.. code-block:: text
+
+   u_csr._00703_                1.409 ns   CONTROL read decode (nor2_1) to its buffer 141 um away, 5 pins
+   eco2_n44                     1.113 ns   and2_1 to its buffer, 224 um
+   eco2_w001                    1.070 ns   or2_1, 322 um, no buffer in reach
+   spare_29_ff_2_Q              1.067 ns   a new flop's output with its scan wire, 244 um
+   spare_28_ff_1_Q              1.028 ns   a new flop's output, 305 um
+   u_unmix._02432_              0.873 ns   or4_1 of the first-pixel strobe, 163 um
+   eco2_n4                      0.842 ns   or2_1 to its buffer, 246 um
+   eco2_n6                      0.766 ns   and2_1, 211 um
+
+At tt only the read decode's five pins are over (0.794 ns), and at ff none. Every one is a wire to or from a spare
+100 to 300 um away with no free buffer nearer. Route 10's modules hold two ``buf_4`` each, the assignment places
+17 of them, and ``spare_27``, the one module beside the register block's decode, is left alone for its tie net's
+jumper. The next database is the derivative with four ``buf_4`` to a module.
+
