@@ -25,7 +25,7 @@ $(ECO2_PATCH_DIR)/patch.json: $(ECO2_SYNTH_DIR)/$(TOP).v $(COMPACT_VIEWS_DIR)/$(
 		$(call stamp,flow/eco_cones.py)
 	@mkdir -p $(@D)
 	$(PYTHON) flow/eco_cones.py --layout $(COMPACT_VIEWS_DIR)/$(LAYOUT_TOP).v --synth $(ECO2_SYNTH_DIR)/$(TOP).v \
-	  --liberty $(KIT_LIBS) --prefix eco2_ --spares 'spare_*' --rectify --equivalents --frozen-def $(ECO2_START_DEF) \
+	  --liberty $(KIT_LIBS) --prefix eco2_ --spares 'spare_*' --rectify --substitute --rare 8 --equivalents --frozen-def $(ECO2_START_DEF) \
 	  --out $@ \
 	  > $(ECO2_PATCH_DIR)/cones.log || { cat $(ECO2_PATCH_DIR)/cones.log; exit 1; }
 	head -1 $(ECO2_PATCH_DIR)/cones.log
@@ -52,7 +52,7 @@ $(ECO2_MAP_DIR)/assign.tcl: $(ECO2_MAP_DIR)/cone_mapped.v $(ECO2_START_DEF) $(ca
 	  $(ECO2_START_DEF) --lef $(KIT_DIR)/lef/sky130_fd_sc_hd.lef --liberty $(KIT_LIBS) --out $@ \
 	  --report $(ECO2_MAP_DIR)/assign.rpt
 
-# Rewire, route, splice and finish, then the nets whose wiring changed against the start DEF
+# Rewire, estimate, route, splice and finish, then the nets whose wiring changed against the start DEF
 eco2-layout: $(ECO2_LAYOUT_DIR)/$(ECO2_FINAL_STAGE).count.rpt
 
 $(ECO2_LAYOUT_DIR)/eco2_rewire.odb: $(ECO2_MAP_DIR)/assign.tcl $(COMPACT_LAYOUT_DIR)/$(ECO2_START_STAGE).odb \
@@ -63,8 +63,15 @@ $(ECO2_LAYOUT_DIR)/eco2_rewire.odb: $(ECO2_MAP_DIR)/assign.tcl $(COMPACT_LAYOUT_
 	  || { tail -20 $(ECO2_LAYOUT_DIR)/logs/eco2_rewire.log; exit 1; }
 	grep -E '^eco2 ' $(ECO2_LAYOUT_DIR)/logs/eco2_rewire.log
 
-$(ECO2_LAYOUT_DIR)/eco2_route.def: $(ECO2_LAYOUT_DIR)/eco2_rewire.odb $(call stamp,flow/eco2_route.tcl $(ECO_HOOKS)) \
+# Slack and slew of the rewired database on wires estimated from placement, before the route
+$(ECO2_LAYOUT_DIR)/eco2_estimate.slew.rpt: $(ECO2_LAYOUT_DIR)/eco2_rewire.odb $(call stamp,flow/eco2_estimate.tcl) \
 		$(ECO2_LAYOUT_STAMPS)
+	$(ECO2_LEVEL) $(LAYOUT_RUN) flow/eco2_estimate.tcl > $(ECO2_LAYOUT_DIR)/logs/eco2_estimate.log 2>&1 \
+	  || { tail -20 $(ECO2_LAYOUT_DIR)/logs/eco2_estimate.log; exit 1; }
+	grep -E '^eco2 estimate' $(ECO2_LAYOUT_DIR)/logs/eco2_estimate.log
+
+$(ECO2_LAYOUT_DIR)/eco2_route.def: $(ECO2_LAYOUT_DIR)/eco2_rewire.odb $(ECO2_LAYOUT_DIR)/eco2_estimate.slew.rpt \
+		$(call stamp,flow/eco2_route.tcl $(ECO_HOOKS)) $(ECO2_LAYOUT_STAMPS)
 	$(ECO2_LEVEL) $(LAYOUT_RUN) flow/eco2_route.tcl > $(ECO2_LAYOUT_DIR)/logs/eco2_route.log 2>&1 \
 	  || { tail -20 $(ECO2_LAYOUT_DIR)/logs/eco2_route.log; exit 1; }
 	grep -E '^eco2 route' $(ECO2_LAYOUT_DIR)/logs/eco2_route.log
