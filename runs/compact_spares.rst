@@ -280,9 +280,9 @@ It found net10775 and cured it in one try, but the route that followed moved the
    CHECK clock_slew FAIL worst=0.402ns at ss_100C_1v60/func:clock_level2_22/A
    pix_clk: 10514 sinks, insertion 2.522 to 3.158 ns, skew 0.636 ns (limits 3.50 and 0.60)
 
-Route 21 (commit ) runs the check before the clock ECO, whose extraction then sees the signal routes as they stay, and again
-after the ECO's own route (clean there). It is the layout that the committed scripts build (``make compact-gds`` in a
-clean folder; a second build from scratch gave the same DEF, byte for byte). Sign-off
+Route 21 (commit 9ac66a3) runs the check before the clock ECO, whose extraction then sees the signal routes as they
+stay, and again after the ECO's own route (clean there). It was the layout that commit 9ac66a3 builds (``make
+compact-gds`` in a clean folder; a second build from scratch gave the same DEF, byte for byte). Sign-off
 (``build/signoff/wk_compact_15``), own clock checks and the placed design's floorplan check:
 
 .. code-block:: text
@@ -307,8 +307,8 @@ The margins of route 21 are held, but they rest on where the router takes a doze
 extraction, taken before the widening passes, saw none of that spread. The cure is a tree whose hub runs are short
 enough, or routed on fixed guides, for the route to stop mattering, not another trim.
 
-Margins with four buffers a module (route 21)
----------------------------------------------
+Margins with four buffers a module (routes 21 and 23)
+-----------------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -356,14 +356,38 @@ gate-level simulation, the RTL check, the record and the timing checks of that r
 the rest (``build/signoff/wk_compact_21b``) passed macros, corners, exceptions, constrained, sdc and IR drop (0.61%
 at worst) and DRC.
 
-``clock_nets`` fails on one net, ``clock_level4_0_out``, the bank inverter's net among the hubs: 3.0 um of met4 at the
-default width (``met4 TAPER ( 1318735 1021700 ) ( 1321750 * )``). The last widening pass left this net with wire below
-met4, so the clock-layer stage routed it again from new global routes, and that stage takes its own wires as they
-are. Route 10 had nothing for that stage to route again. A cure would be one more widening pass, with the router's
-mend, ahead of the finish. A trial of that pass on a copy of route 21's database drew 25 segments at full width and
-gave ``CHECK clock_nets PASS nets=118 off_rule=0``, but its sign-off stopped when the disk filled, so its skew, slew and
-antennas are unknown. It is not in the scripts, since the route after the clock ECO on route 20 moved the skew by
-45 ps.
+``clock_nets`` failed on route 21 on one net, ``clock_level4_0_out``, the bank inverter's net among the hubs: 3.0 um
+of met4 at the default width (``met4 TAPER ( 1318735 1021700 ) ( 1321750 * )``). The last widening pass left this net
+with wire below met4, so the clock-layer stage routed it again from new global routes, and that stage takes its own
+wires as they are. Route 10 had nothing for that stage to route again.
+
+Route 23: one more widening pass at the finish
+----------------------------------------------
+
+The derivative's finish stage (``flow/compact/11_finish.tcl``) now runs one more pass like the widening passes
+before the fillers: it draws at the rule's width what the clock-layer stage's new routes left tapered and lets the
+router mend what that breaks, with the clock nets routed first. On route 21's database it drew 25 segments of the
+118 clock nets above the leaves, and no clock net was left below met4 beyond pin access. The stage took seconds,
+and the DEF of ``make compact-gds`` in the working build equals the trial's byte for byte. The sign-off of route 23
+(``--only clocks,antenna,routing,drc,slack,electrical``, ``build/signoff/wk_compact_cn``) and the own checks on its
+parasitics:
+
+.. code-block:: text
+
+   PASS antenna, electrical (19 of 19), slack (45 of 45), routing, clocks (16 of 16), drc (3 of 3)
+   slew/func/tt_025C_1v80  135.24 ps (at most 150), u_matrix_store.g_matrix[4].bank[36]$_DFF_PP0_/CLK
+   setup_slack_ns=0.674643 hold_slack_ns=0.089033
+   CHECK reset_x PASS unknown=0 samples=536
+   CHECK reset_x_netlist PASS unknown=0 samples=536
+   CHECK scan_shift PASS lengths=1501,1501,1501,1501,1500,1500,1500,47
+   CHECK clock_slew PASS worst=0.376ns at ss_100C_1v60/func:clock_level2_22/A
+   CHECK clock_nets PASS nets=118 off_rule=0
+   CHECK aging_slack PASS wns=0.675 tns=0.000 unaged_wns=1.148 unaged_tns=0.000 hold=0.089
+   CHECK signal_layers PASS nets_on_met5=0 met5_um=0.0
+   pix_clk: 10514 sinks, insertion 2.630 to 3.165 ns, skew 0.535 ns (limits 3.50 and 0.60)
+
+Route 23 keeps route 21's margins and passes ``clock_nets``; it is the release layout (its whole sign-off is in the
+release record).
 
 Margins against release 1.3
 ---------------------------
