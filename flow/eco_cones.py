@@ -29,6 +29,9 @@ MULTIPLEXER = "sky130_fd_sc_hd__mux2_1"
 # read shows its new bits in few patterns (30 of 65,536 for a CONTROL read), so the term that an inner
 # rectification adds is matched on fewer ones than RARE.
 INNER_CANDIDATES = 60
+
+# The scan enable input of the new netlist, which a substituted gate reads where a scan path runs through it
+SCAN_ENABLE = "scan_en"
 INNER_RARE = 16
 
 # Scan enable and test mode take random values like other inputs, so that a net behind the reset bypass is
@@ -532,9 +535,12 @@ def main():
     # Substitution at register outputs: where the new netlist computes a gate between an old register's output
     # and new registers, which reads the old output while one new register reads 0, and where that gate in place
     # of the old output mends every remaining input at once, the gate goes on the output and its functional loads
-    # move to it. Scan inputs stay on the register's own output, so that the chain is unchanged.
+    # move to it. Scan inputs stay on the register's own output, so that the chain is unchanged. Where the layout
+    # feeds a scan input through buffers or inverters behind a moved load, the gate passes the old output while the
+    # scan enable is high, so that the chain still shifts through it and the nets behind it keep their pins.
     substituted = set()
     substitution = None
+    scan_lines = []
     remaining = [(register, pin) for register, pin in changed if (register, pin) not in rectified
                  and (register, pin) not in inner]
     if arguments.substitute and remaining:
@@ -631,7 +637,32 @@ def main():
                     stack += [layout.netlist.net(pins[output][0]) for output in output_pins(cell) if pins.get(output)]
             return True
 
+        def scan_inputs_behind(loads):
+            """Scan inputs that the moved loads feed through buffers and inverters, each with the number of
+            inverters on the way; a scan input behind other logic stops the stage."""
+            found_pins = []
+            stack = [(instance, load_pin, 0) for instance, load_pin in loads]
+            while stack:
+                instance, load_pin, inversions = stack.pop()
+                cell, pins = layout.netlist.instances[instance]
+                if layout.is_register(cell):
+                    if load_pin == "SCD":
+                        found_pins.append((instance, load_pin, inversions))
+                    continue
+                outputs = [output for output in output_pins(cell) if pins.get(output)]
+                for output in outputs:
+                    function = (cells[cell]["pins"][output][1] or "").replace(" ", "").replace("(", "").replace(")", "")
+                    net = layout.netlist.net(pins[output][0])
+                    behind = [(other, other_pin) for other, other_pin in layout.loads.get(net, [])]
+                    if function in (load_pin, f"!{load_pin}"):
+                        stack += [(other, other_pin, inversions + function.startswith("!"))
+                                  for other, other_pin in behind]
+                    elif any(other_pin == "SCD" for other, other_pin in behind):
+                        raise SystemExit(f"scan input behind {instance}, which is no buffer or inverter")
+            return found_pins
+
         moves = {old_output: functional_loads(old_output) for old_output in found}
+        scan_behind = {old_output: scan_inputs_behind(loads or []) for old_output, loads in moves.items()}
         if mended and all(loads for loads in moves.values()):
             for old_output, (_, net, leaves) in sorted(found.items()):
                 inputs = [layout.signatures[old_output]] + [synth.signature(leaf) for leaf in leaves]
@@ -645,6 +676,13 @@ def main():
                 gate_pins = {"I0": old_output}
                 gate_pins.update({f"I{bit + 1}": map_net(leaf) for bit, leaf in enumerate(leaves)})
                 gate_pins["Y"] = output
+                if scan_behind[old_output]:
+                    enable = f"I{len(inputs)}"
+                    gate_pins[enable] = map_net(SCAN_ENABLE)
+                    term = f"(({term or 'I0 & ~I0'}) & ~{enable}) | (I0 & {enable})"
+                    for instance, load_pin, _ in scan_behind[old_output]:
+                        scan_lines.append(f"eco cones: {instance}/{load_pin} behind {old_output}: the gate passes "
+                                          f"{old_output} while {SCAN_ENABLE} is high")
                 cells_added.append({"name": f"{arguments.prefix}g{len(cells_added)}", "function": term or "1'b0",
                                     "pins": gate_pins, "from": f"substituted at {old_output}"})
                 substituted.update(remaining)
@@ -736,6 +774,8 @@ def main():
           f"{len(cells_added)} gates added, {len(nets_added)} nets added")
     if substitution:
         print(substitution)
+    for line in scan_lines:
+        print(line)
     for item in patch["changed_pins"]:
         print(f"changed pin {item}")
     return 0
