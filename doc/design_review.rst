@@ -491,18 +491,23 @@ that layout (S2, S5). S1 to S12 are that review's findings.
      - The plan gives the derivative's signed-off slack on those four endpoints (+1.243 to +2.562 ns, release
        1.3). The drivers of changed inputs are assigned first, beside those inputs, with the count on a data input
        and the held force on the select.
-     - Not met: the mapping put an AND ahead of the multiplexer and the force path missed setup by 1.692 ns at
-       ss; keeping the multiplexer (attempt 2) left -1.187 ns (ECO 2 run record). Sign-off ``slack`` on the ECO
-       layout fails; pending row.
+     - Not met in the first form: the mapping put an AND ahead of the multiplexer and the force path missed setup
+       by 1.692 ns at ss; keeping the multiplexer (attempt 2) left -1.187 ns (ECO 2 run record). Revision 3's
+       second form registers the force beside the index and selects behind ``matrix_stage2``, ahead of the row
+       read (+2.03 ns unaged on the derivative), and the cone mends it with one multiplexer on each
+       ``matrix_stage2`` output (ECO 2 plan, section The cone). Sign-off ``slack`` on the ECO layout (release
+       record).
    * - S2
      - Slew of long new nets: a ``_1`` output reaches 0.75 ns at about 216 um of wire, and one ``buf_4`` a module
        is too few.
      - high
      - Two ``buf_4`` a module. The assignment puts a spare buffer on a new net driven by a ``_1`` cell over
        about 200 um.
-     - Not met: the ten buffers near the cone ran out after 13 nets, old drivers reach spares 150 to 500 um away
-       and the read decode reached 3.13 ns of slew (ECO 2 run record). Sign-off ``electrical`` on the ECO layout
-       fails; pending row.
+     - Not met with two buffers a module: the ten buffers near the cone ran out after 13 nets, old drivers reached
+       spares 150 to 500 um away and the read decode reached 3.13 ns of slew (ECO 2 run record). The spare plan now
+       holds four ``buf_4`` a module, and the assignment buffers each net beyond its driver's reach beside the
+       driver. Sign-off ``electrical`` on the ECO layout (release record, and the pending row while pins remain
+       over).
    * - S3
      - Hold at ff on new paths between flops on different leaves: the shortest path (clock to output and one
        multiplexer, about 0.27 ns) fails where the leaves differ by more than about 0.22 ns.

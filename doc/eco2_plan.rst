@@ -58,25 +58,34 @@ The cone
 
 Revision 3 is synthesized with the frozen synthesis script, and ``flow/eco_cones.py`` compares its register
 inputs with those of the derivative's final netlist by function, as for ECO 1 (ECO 1 plan, section Cone and cell
-count), with the spares left out. The registers whose next state changes are the 15 new flops, ``held_rdata``
-bits 2, 4 to 7 and 8 (the read-back and VERSION), and ``matrix_stage2[3:0]`` (the force). The enables of the new
-flops already exist in the layout as the CONTROL write decode, the stream input's frame-start load and the unmixing
-stage's first-pixel strobe, so the cone reuses them.
+count), with the spares left out. The registers whose next state changes are the 20 new flops (the 15 field
+and frame copies, ``force_stage2`` and ``forced_stage2[3:0]``), ``held_rdata`` bits 2, 4 to 7 and 8 (the read-back
+and VERSION), and the 44 coefficient registers of the row read (``u_matrix_store.row_coef``), which the matrix
+select now reaches through the force. The enables of the new flops already exist in the layout as the CONTROL
+write decode, the stream input's frame-start load and the unmixing stage's first-pixel strobe, so the cone reuses
+them.
 
-A plain cut of the changed inputs takes their whole new cones, 115 gates, since the new synthesis restructured
-the read multiplexer and the count. The cut therefore keeps the old logic where it still serves and adds the
-change beside it. ``matrix_stage2`` takes a multiplexer with the old net on its data input for force 0 and the
-clamped held index on the other, with the held force on the select. Each changed read-back bit takes the old
-bit's net ORed with the new field ANDed with the CONTROL read decode, a net that the layout already has. VERSION
-bit 8 takes one gate term. Each new flop's reset pin joins the reset net that synthesis gives its register, found
-by function like every other cut net. The cone is then 35 gates, and no logic of the layout is left dead.
+A plain cut of the changed inputs takes their whole new cones, 1,017 gates, since the row read's 44 inputs all
+depend on the select. The cut therefore keeps the old logic where it still serves and adds the change beside it.
+The row read keeps its logic: each ``matrix_stage2`` output takes a multiplexer between the old output and
+``forced_stage2``, with ``force_stage2`` on the select, and the output's functional loads (the repair inverters
+in front of the row read) move to it, while its scan output stays on the register (``--substitute``: the gate is
+found among the new netlist's gates between an old register's output and new registers, and kept only if it
+mends every remaining input at once). On the derivative, ``matrix_stage2[1]`` feeds the next flop's scan input
+through the same two repair inverters as its functional loads, so its multiplexer also passes the old output while
+the scan enable is high, and the chain shifts through it unchanged. Each changed read-back bit takes the old bit's net ORed with the new field
+ANDed with the CONTROL read decode, a net that the layout already has, taken at its strongest driver. VERSION bit
+8 takes one gate term. Each new flop's reset pin joins the reset net that synthesis gives its register, found by
+function like every other cut net. No new logic reads a net with wire on ``via3`` or above, since that net would
+be routed again. The cone is then 39 gates, and no logic of the layout is left dead. (The first form of revision
+3, with the selection in front of ``matrix_stage2``, gave 35 gates and 15 flops.)
 
 Mapping onto spare kinds
 ------------------------
 
 The cone's gates are written as a small module whose inputs are the cut nets and the new flops' outputs, and
 synthesis maps it again with only the spare kinds allowed (the spare cell plan, section Kinds). Each kind's area
-is weighted by how few of it a module holds, so the mapping prefers the plentiful kinds. The 15 new registers go
+is weighted by how few of it a module holds, so the mapping prefers the plentiful kinds. The 20 new registers go
 one to one onto spare flops.
 
 .. list-table:: The cone mapped onto spare kinds (``make eco2-map``, ``make eco2-assign``)
@@ -87,51 +96,51 @@ one to one onto spare flops.
      - Cells
      - Use
    * - ``mux2_1``
-     - 18
-     - 15 load enables of the new flops, the force's selection
+     - 20
+     - load enables of the field and frame copies and the selections at the ``matrix_stage2`` outputs
    * - ``and2_1``, ``or2_1``
-     - 10, 9
+     - 9, 8
      - read-back terms, clamp
-   * - ``nand2_1``, ``nor2_1``, ``inv_2``
-     - 3, 3, 2
-     - clamp and decode
+   * - ``nand2_1``, ``o21ai_1``, ``inv_2``
+     - 2, 1, 1
+     - clamp, decode and the scan term of one selection
    * - ``buf_4``
-     - 13
-     - new nets over about 200 um (assignment)
+     - 28
+     - nets longer than their driver's reach (assignment)
    * - ``sdfrtp_1``
-     - 15
+     - 20
      - the new registers
+
+Figures of the second form of revision 3 on the derivative's route 23 (``build/eco2/map/assign.rpt``).
 
 Assignment
 ----------
 
-Flops are assigned first, each to the nearest free spare flop to the pins it connects to. Every gate then takes
-the nearest free spare of its kind to the centroid of its connected pins, with the places of gates that connect
-only to other new gates found by iteration. The force multiplexers' connected pins are ``matrix_stage2``'s and the
-count's, so they take the free multiplexers nearest those flops. A new net that a ``_1`` output would drive over
-more than about 200 um gets a free ``buf_4`` within 100 um of its driver. The register block, the stream input's
-frame logic and the unmixing stage's selection lie within about 200 um of each other, and the cone takes 73
-spares of eight modules (``spare_16`` and ``spare_25`` to ``spare_31``), each at a mean of 114 um and at most
-321 um from its wanted place. Near the cone the modules ran short of ``and2_1``, ``or2_1`` and ``buf_4``, which
-came from the next modules out. Seven new nets of 305 to 480 um found no free buffer near their drivers and are
-driven by the spare directly; the sign-off's slew check on the ECO layout judges them.
+Spare modules whose tie nets have wire on ``via3`` or above are left alone, since a tie net that loses a pin is
+routed again on ``met1`` to ``met3``. Each register group (the register block's new fields with their load
+multiplexers, the stream input's frame copies, the unmixing stage's held copies and its stage-2 copies) is placed
+together near its enable's driver and its loads, and an exchange pass then shortens the wires that weak drivers
+must carry. Each driver kind has a reach, the wire at which a size-1 output comes to the 0.75 ns slew limit at ss
+(about 180 um with an output stage, 150 um for a NAND, NOR or the spare flop, 100 um for an AOI, OAI or a
+three-input stack, longer in proportion to size). A new net, or an old net that gains spare pins, beyond its
+driver's reach takes the nearest free ``buf_4`` beside its driver, the nets most over their reach first. On route
+23 the cone takes 89 spares of 10 modules, each at a mean of 143 um and at most 351 um from its wanted place; five
+nets of 154 to 198 um found no free buffer near their drivers and are driven directly, and an estimate on
+placement wires after the rewire (``flow/eco2_estimate.tcl``) gives one net over the slew limit.
 
 New paths
 ---------
 
 The new paths are short register-to-register paths in ``pix_clk``: the CONTROL write into the new flops, the
-frame-start and first-pixel loads, the read-back into ``held_rdata`` and the force multiplexer into
-``matrix_stage2``. The last is the only one on an existing path of note: it adds a multiplexer after the
-ratio's threshold count. On release 1.3's signed-off parasitics, with the aging derate, the four
-``matrix_stage2`` inputs have +1.243, +1.419, +1.336 and +2.562 ns of setup slack. A ``mux2_1`` 125 um away
-(the nearest planned module) with its two wires adds about 0.85 ns, so the count goes to a data input, the held
-force to the select, and the multiplexer stays with the nearest module. Each is estimated at the slow corner with the 4% aging derate on the rewired database,
-with the new nets' wires estimated from placement, and the estimate is given in the run record.
+frame-start and first-pixel loads, the stage-2 copies, the read-back into ``held_rdata``, and the selection at
+``matrix_stage2``'s outputs into the row read. The last is the only one on an existing path of note: it adds a
+multiplexer and its wires ahead of the row read, which has +2.03 ns without the aging derate on the derivative
+(about 1.4 ns with it), so a multiplexer 100 to 300 um away fits. The rewire stage's estimate (slow corner, aging
+derate, placement wires) gives each new path's slack, and the run record gives the sign-off's.
 
 No cell can be added, so a slew, setup or hold miss can be mended only with a spare buffer on the net or with
-another assignment. A setup miss on the force multiplexer would take a nearer multiplexer, or the count's inputs
-would be moved in front of the multiplexer's faster input. A hold miss on a new flop, whose data comes from a
-nearby register, would take a spare buffer in the path. Slew on a long new net takes the module's ``buf_4``.
+another assignment. A hold miss on a new flop, whose data comes from a nearby register, would take a spare buffer
+in the path.
 
 Masks
 -----
@@ -172,7 +181,8 @@ neighbours that the router moves aside            45         ECO 1's share (61 f
 total                                             150
 ================================================  =========  ==========================================
 
-The goal is 150 routed nets.
+The goal is 150 routed nets. It was counted for revision 3's first form (15 flops, 35 gates) and two buffers a
+module, before the first layout with spares, and is kept for the second form.
 
 Dead logic
 ----------

@@ -138,7 +138,7 @@ Revision 3's RTL now registers the force and the clamped index beside the matrix
 ``u_matrix_store``, instead of a multiplexer ahead of ``matrix_stage2``. On the derivative's routed layout the
 ratio count into ``matrix_stage2`` has +0.745 ns unaged at ss, which no multiplexer 100 um or more away can fit
 in, while the row read behind ``matrix_stage2`` has +2.03 ns. Behaviour is the same cycle for cycle. These
-attempts ran on a copy of the derivative's route 10 (40 modules of two ``buf_4``), stages of commit .
+attempts ran on a copy of the derivative's route 10 (40 modules of two ``buf_4``); the stages as attempt 3h left them are those of commit 41f7830, apart from the rule of attempt 3j.
 
 The cut now finds 54 changed register inputs: the six read-back bits as before and the 48 bits of ``row_coef``
 behind the row read, with ``matrix_stage2``'s own inputs unchanged; 20 registers are new (the five fields in each
@@ -294,3 +294,45 @@ At tt only the read decode's five pins are over (0.794 ns), and at ff none. Ever
 17 of them, and ``spare_27``, the one module beside the register block's decode, is left alone for its tie net's
 jumper. The next database is the derivative with four ``buf_4`` to a module.
 
+
+Attempt 4: the derivative with four buffers a module (routes 21 and 23)
+-----------------------------------------------------------------------
+
+The same stages (commit fdec526 and later) on the derivative's route 21, then on route 23, its release layout
+(``runs/compact_spares.rst``). Sign-off ``--only slack,electrical,frozen,goals,equiv,antenna,clocks`` with four
+jobs; the own checks on its parasitics.
+
+On route 21 (``build/signoff/wk_eco2_r21``) the cone took 92 spares of 11 modules with 31 buffers:
+
+.. code-block:: text
+
+   nets_rerouted: 153 (new 72, pins changed 72, moved by the router 9), at most 150: FAIL
+   PASS frozen, equiv, antenna, clocks;  setup_slack_ns=0.56949 hold_slack_ns=0.089015
+   slew/func/ss_100C_1v60: 21 pins over; worst spare_27_and2_0/A 1.015 ns (u_csr.held_write over 1,255 um)
+   CHECK scan_shift FAIL lengths=1501,1501,1501,-,1500,1500,1500,47
+   chain 3 broken after u_unmix.matrix_stage2[1]$_DFF_P_: it reaches no scan input or scan_out
+
+The scan flush found chain 3 broken. On the derivative, ``matrix_stage2[1]`` feeds the next flop's scan input
+(``u_csr.frame_count[11]``) through the two repair inverters that also feed the row read, and the substitution had
+moved the first of them onto the new multiplexer, so in shift mode the chain took the forced index whenever the
+shifted ``force_stage2`` was 1. Moving the scan input back onto the register's output would have taken a pin off
+``net1358``, which has wire on met4, and the count stopped that variant on via3 and met4. The cut now gives the
+multiplexer of such an output a scan term: it passes the old output while the scan enable is high
+(``flow/eco_cones.py``, commit 5183902), and the nets behind keep their pins. ECO 1's patch is unchanged, byte for
+byte. Attempt 3h on route 10 did not meet this case, since there the scan input sat on the register's own output.
+
+On route 23 (``build/signoff/wk_eco2_r23``), with the scan term:
+
+.. code-block:: text
+
+   eco2 assign: 20 flops, 41 gates and 28 buffers on spares of 10 modules, 0 inverters taken from the layout
+   nets_rerouted: 150 (new 69, pins changed 72 of which 15 tie nets, moved by the router 9), at most 150
+   PASS frozen (via3, met4, via4, met5 unchanged), equiv, antenna, clocks
+   setup_slack_ns=0.3867 hold_slack_ns=0.089044
+   slew/func/ss_100C_1v60: 7 pins over; worst spare_15_or2_1/A 0.960 ns (at most 0.75)
+
+The seven pins are on three nets: the unmixing stage's first-pixel strobe ``u_unmix._02432_`` (``or4_1``), which now
+also reaches ``spare_15_or2_1`` 171 um away with no free buffer in reach (0.960 ns at its old load and at the
+spare), and two read-back terms, ``spare_30_and2_0`` and ``spare_29_and2_1``, each driving the way to its buffer
+(0.817 and 0.791 ns). Capacitance passes. The whole sign-off and own checks of this layout are in the release
+record.
