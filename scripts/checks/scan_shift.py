@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Scan shift check: trace every chain of the final netlist, then flush a pattern through all of them."""
+"""Scan shift check: trace every chain of the final netlist, through buffers, inverters and the gates that the scan
+enable sensitizes, then flush a pattern through all of them."""
 
 import argparse
 import os
@@ -25,6 +26,79 @@ def fail(message, figure="input"):
 
 # Chain tracing
 
+SHIFT_ENABLE = "scan_en"
+
+
+def evaluate(function, values):
+    """A Liberty function of pin values 0 and 1."""
+    text = re.sub(r"([A-Za-z_][A-Za-z_0-9]*)'", r"!\1", function)
+    text = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    text = re.sub(r"\b([A-Za-z_][A-Za-z_0-9]*)\b", lambda match: str(values[match.group(1)]), text)
+    if re.search(r"[^0-9~&|^() ]", text):
+        raise reader.ParseError(f"function {function!r} cannot be read")
+    return eval(text) & 1
+
+
+def sensitized_followers(design, cells, followers):
+    """Gates of more than one input that pass one input, or its complement, while the scan enable is high: the
+    nets that are constant in shift mode are found from the scan enable through buffers, inverters and gates, and a
+    gate with a constant input follows a free input where its output equals that input, or its complement, for
+    every value of the other free inputs."""
+    gates = []
+    for name, (cell, pins) in design.instances.items():
+        view = cells.get(cell)
+        if view is None or view["sequential"] or view["clock_gate"] or name in followers:
+            continue
+        inputs = [p for p, (d, f) in view["pins"].items() if d == "input" and pins.get(p)]
+        outputs = [(p, f) for p, (d, f) in view["pins"].items() if d == "output" and pins.get(p)]
+        if len(inputs) < 2 or len(outputs) != 1 or not outputs[0][1] or len(inputs) > 6:
+            continue
+        gates.append((name, {p: design.net(pins[p][0]) for p in inputs}, design.net(pins[outputs[0][0]][0]),
+                      outputs[0][1]))
+    constant = {}
+    if SHIFT_ENABLE in design.parent:
+        stack = [(design.net(SHIFT_ENABLE), 1)]
+        by_source = {}
+        for name, (source, output, inverting) in followers.items():
+            by_source.setdefault(design.net(source), []).append((design.net(output), inverting))
+        changed = True
+        while changed:
+            while stack:
+                net, value = stack.pop()
+                if net in constant:
+                    continue
+                constant[net] = value
+                stack += [(output, value ^ inverting) for output, inverting in by_source.get(net, [])]
+            changed = False
+            for name, inputs, output, function in gates:
+                if output in constant or not any(net in constant for net in inputs.values()):
+                    continue
+                free = [p for p, net in inputs.items() if net not in constant]
+                seen = set()
+                for index in range(1 << len(free)):
+                    values = {p: constant[net] for p, net in inputs.items() if net in constant}
+                    values.update({p: index >> bit & 1 for bit, p in enumerate(free)})
+                    seen.add(evaluate(function, values))
+                if len(seen) == 1:
+                    stack.append((output, seen.pop()))
+                    changed = True
+    found = {}
+    for name, inputs, output, function in gates:
+        if output in constant or not any(net in constant for net in inputs.values()):
+            continue
+        free = [p for p, net in inputs.items() if net not in constant]
+        for pin in free:
+            results = set()
+            for index in range(1 << len(free)):
+                values = {p: constant[net] for p, net in inputs.items() if net in constant}
+                values.update({p: index >> bit & 1 for bit, p in enumerate(free)})
+                results.add(evaluate(function, values) ^ values[pin])
+            if len(results) == 1:
+                found[name] = (inputs[pin], output, results.pop() == 1)
+                break
+    return found
+
+
 def trace(design, cells):
     flops = {}
     followers = {}
@@ -43,6 +117,7 @@ def trace(design, cells):
             output_pin = next(p for p, (d, f) in view["pins"].items() if d == "output")
             if pins.get(input_pin) and pins.get(output_pin):
                 followers[name] = (pins[input_pin][0], pins[output_pin][0], kind == "inverter")
+    followers.update(sensitized_followers(design, cells, followers))
 
     loads = {}
     for name, pins in flops.items():
