@@ -15,6 +15,7 @@ checks:
 checks-selftest:
 	! $(PYTHON) scripts/checks/reset_x.py --selftest-bad --out build/checks/selftest/reset_x
 	! $(PYTHON) scripts/checks/scan_shift.py --netlist $(CHECK_NETLIST) --selftest-bad --out build/checks/selftest/scan_shift
+	$(PYTHON) tests/unit/scan_trace/test_scan_trace.py
 	! CHECK_SELFTEST_BAD=1 $(OPENROAD) -no_init -exit scripts/checks/clock_slew.tcl
 	! $(PYTHON) scripts/checks/clock_nets.py --selftest-bad --out build/checks/selftest/clock_nets
 	! CHECK_SELFTEST_BAD=1 $(OPENROAD) -no_init -exit scripts/checks/aging_slack.tcl
