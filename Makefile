@@ -160,6 +160,10 @@ signoff-compact: compact-place compact-views
 signoff-eco2: eco2-sources eco2-views
 	$(MAKE) eco2-signoff
 
+# ECO 2's stages read the derivative's final netlist, which compact-views writes in a make of its own, so that the
+# two wait for each other when several jobs run
+eco2-views: compact-views
+
 clean:
 	rm -rf build/*
 
