@@ -157,12 +157,11 @@ signoff-eco1: eco-sources eco-views
 signoff-compact: compact-place compact-views
 	$(MAKE) compact-signoff
 
-signoff-eco2: eco2-sources eco2-views
+# ECO 2's stages read the derivative's final netlist, which compact-views writes in a make of its own: they start
+# once it is there
+signoff-eco2: eco2-sources compact-views
+	$(MAKE) eco2-views
 	$(MAKE) eco2-signoff
-
-# ECO 2's stages read the derivative's final netlist, which compact-views writes in a make of its own, so that the
-# two wait for each other when several jobs run
-eco2-views: compact-views
 
 clean:
 	rm -rf build/*
