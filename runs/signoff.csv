@@ -20,19 +20,19 @@ kiowa_rgbir_compact,bench_latency_clocks,4168
 kiowa_rgbir_compact,bench_pixels_per_clock,1
 kiowa_rgbir_compact,bench_stream_end_ns,1.42619e+06
 kiowa_rgbir_compact,bench_stream_start_ns,33238
-kiowa_rgbir_compact,cell_area_um2,612980
-kiowa_rgbir_compact,core_area_um2,5.4779e+06
-kiowa_rgbir_compact,die_area_um2,5.6701e+06
+kiowa_rgbir_compact,cell_area_um2,612983
+kiowa_rgbir_compact,core_area_um2,5.47794e+06
+kiowa_rgbir_compact,die_area_um2,5.67014e+06
 kiowa_rgbir_compact,excepted_endpoints,16090
 kiowa_rgbir_compact,exceptions,10
 kiowa_rgbir_compact,hold_slack_ns,0.089033
 kiowa_rgbir_compact,max_delays_ns,12.5
 kiowa_rgbir_compact,period_ns,12.5
-kiowa_rgbir_compact,power_mw,160.8
+kiowa_rgbir_compact,power_mw,160.803
 kiowa_rgbir_compact,setup_slack_ns,0.674643
 kiowa_rgbir_compact,synth_cells,37077
 kiowa_rgbir_compact,timed_endpoints,52178
-kiowa_rgbir_compact,wire_length_um,2.9451e+06
+kiowa_rgbir_compact,wire_length_um,2.94508e+06
 kiowa_rgbir_eco1,bench_latency_clocks,4168
 kiowa_rgbir_eco1,bench_pixels_per_clock,1
 kiowa_rgbir_eco1,bench_stream_end_ns,1.42619e+06
@@ -54,16 +54,16 @@ kiowa_rgbir_eco2,bench_latency_clocks,4168
 kiowa_rgbir_eco2,bench_pixels_per_clock,1
 kiowa_rgbir_eco2,bench_stream_end_ns,1.42619e+06
 kiowa_rgbir_eco2,bench_stream_start_ns,33238
-kiowa_rgbir_eco2,cell_area_um2,612980
-kiowa_rgbir_eco2,core_area_um2,5.4779e+06
-kiowa_rgbir_eco2,die_area_um2,5.6701e+06
-kiowa_rgbir_eco2,excepted_endpoints,16140
+kiowa_rgbir_eco2,cell_area_um2,612983
+kiowa_rgbir_eco2,core_area_um2,5.47794e+06
+kiowa_rgbir_eco2,die_area_um2,5.67014e+06
+kiowa_rgbir_eco2,excepted_endpoints,16150
 kiowa_rgbir_eco2,exceptions,10
 kiowa_rgbir_eco2,hold_slack_ns,0.089044
 kiowa_rgbir_eco2,max_delays_ns,12.5
 kiowa_rgbir_eco2,period_ns,12.5
-kiowa_rgbir_eco2,power_mw,160.82
-kiowa_rgbir_eco2,setup_slack_ns,0.3867
-kiowa_rgbir_eco2,synth_cells,37101
-kiowa_rgbir_eco2,timed_endpoints,52240
-kiowa_rgbir_eco2,wire_length_um,2.9618e+06
+kiowa_rgbir_eco2,power_mw,160.825
+kiowa_rgbir_eco2,setup_slack_ns,0.386698
+kiowa_rgbir_eco2,synth_cells,36956
+kiowa_rgbir_eco2,timed_endpoints,52258
+kiowa_rgbir_eco2,wire_length_um,2.96113e+06
