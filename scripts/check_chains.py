@@ -1,20 +1,23 @@
 #!/usr/bin/env python3
 """ECO chain check: the ECO layout's scan flush measures the derivative's chain lengths, and every spare flop that
-the ECO uses lies on a chain, traced in the netlist from the scan input ports through scan data pins, across any
-buffers and inverters of the scan path."""
+the ECO uses lies on a chain, traced in the netlist from the scan input ports through scan data pins, across the
+buffers, inverters and scan-enabled gates of the scan path (the scan flush check's trace)."""
 
 import argparse
+import importlib.util
+import os
 import re
 import sys
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parent / "checks"))
+CHECKS = Path(__file__).resolve().parent / "checks"
+sys.path.insert(0, str(CHECKS))
+import netlist as reader  # noqa: E402
 from netlist import Netlist  # noqa: E402
 
-# Cells that pass the scan path along: buffers, inverters and delay cells
-FOLLOWER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)")
-FOLLOWER_INPUT = "A"
-
+_spec = importlib.util.spec_from_file_location("scan_shift", CHECKS / "scan_shift.py")
+scan_shift = importlib.util.module_from_spec(_spec)
+_spec.loader.exec_module(scan_shift)
 
 def lengths(path):
     found = re.findall(r"^CHECK scan_shift PASS lengths=([0-9,]+)$", Path(path).read_text(), re.MULTILINE)
@@ -23,45 +26,11 @@ def lengths(path):
     return [int(value) for value in found[-1].split(",")]
 
 
-def chains(netlist):
-    loads = {}
-    outputs = {}
-    for name, (cell, pins) in netlist.instances.items():
-        for pin, bits in pins.items():
-            for bit in bits:
-                loads.setdefault(netlist.net(bit), []).append((name, cell, pin))
-        if "Q" in pins and pins["Q"]:
-            outputs[name] = netlist.net(pins["Q"][0])
-        for pin in ("X", "Y"):
-            if pin in pins and pins[pin]:
-                outputs[name] = netlist.net(pins[pin][0])
-    found = []
-    for index in range(64):
-        if f"scan_in[{index}]" not in netlist.parent:
-            break
-        net = netlist.net(f"scan_in[{index}]")
-        order = []
-        seen = set()
-        while net not in seen:
-            seen.add(net)
-            following = None
-            frontier = [net]
-            visited = set()
-            while frontier and following is None:
-                current = frontier.pop(0)
-                visited.add(current)
-                for name, cell, pin in loads.get(current, []):
-                    if pin == "SCD":
-                        order.append(name)
-                        following = outputs.get(name)
-                        break
-                    if FOLLOWER.match(cell) and pin == FOLLOWER_INPUT and outputs.get(name) not in visited:
-                        frontier.append(outputs.get(name))
-            if following is None:
-                break
-            net = following
-        found.append(order)
-    return found
+def chains(netlist, cells):
+    """Flop order of each chain, by the scan flush check's trace: through buffers, inverters and the gates that the
+    scan enable sensitizes."""
+    found, _, _, _ = scan_shift.trace(netlist, cells)
+    return [chain["flops"] for chain in found]
 
 
 def main():
@@ -71,6 +40,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--used", required=True, help="spare cells that the ECO uses, one name first on each line")
     parser.add_argument("--top", default="kiowa_rgbir")
+    parser.add_argument("--kit", default=os.environ.get("CHECK_KIT", "build/kit"), help="the kit views' folder")
     args = parser.parse_args()
 
     before = lengths(args.derivative)
@@ -85,7 +55,9 @@ def main():
     if missing:
         failures.append(f"used spares not in the netlist: {', '.join(missing)}")
     flops = [name for name in used if name in netlist.instances and "SCD" in netlist.instances[name][1]]
-    traced = chains(netlist)
+    cells = reader.read_liberty_cells([reader.kit_view(args.kit, "sky130_fd_sc_hd__tt_025C_1v80.lib"),
+                                       reader.kit_view(args.kit, "sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib")])
+    traced = chains(netlist, cells)
     if [len(order) for order in traced] != after:
         failures.append(f"traced lengths {[len(order) for order in traced]} against the flush's {after}")
     members = {name: index for index, order in enumerate(traced) for name in order}

@@ -301,7 +301,40 @@ foreach net_name {VDD VSS} {
 }
 check supply_pins $supply_ok "VDD and VSS pins on met5 at the west and east edges"
 
-# Scan chains, traced from each scan_in port through SCD and Q
+# Scan chains, traced from each scan_in port through SCD and Q, across buffers, inverters and any multiplexer whose
+# select the scan enable holds, in shift mode, on the input that the chain comes in at (a metal-only change may
+# route a chain through one)
+proc shift_values {net value values} {
+  if {[dict exists $values [$net getName]]} {
+    return $values
+  }
+  dict set values [$net getName] $value
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        set values [shift_values $output [expr {[get_property $cell is_inverter] ? 1 - $value : $value}] $values]
+      }
+    }
+  }
+  return $values
+}
+set shift_nets [shift_values [[$block findBTerm $scan_enable] getNet] 1 [dict create]]
+proc scan_enabled_input {inst pin} {
+  if {![string match *__mux2* [[$inst getMaster] getName]] || $pin ni {A0 A1}} {
+    return 0
+  }
+  set select [$inst findITerm S]
+  if {$select eq "NULL" || [$select getNet] eq "NULL" || ![dict exists $::shift_nets [[$select getNet] getName]]} {
+    return 0
+  }
+  return [expr {[dict get $::shift_nets [[$select getNet] getName]] == ($pin eq "A1")}]
+}
 proc next_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -312,7 +345,8 @@ proc next_loads {net} {
     set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend loads [list flop $inst]
-    } elseif {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+    } elseif {($cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter]))
+              || [scan_enabled_input $inst [[$iterm getMTerm] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend loads {*}[next_loads [$output getNet]]
