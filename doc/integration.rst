@@ -427,11 +427,13 @@ MATRIX_FORCE and MATRIX_INDEX are frame configuration like BAYER_PHASE: a write 
 start. Software tells the revisions apart by VERSION ``[15:8]``, and software written for revision 2 that writes
 0 to CONTROL's upper bits sees revision 2's behaviour.
 
-The spares change what the derivative's layout holds but not what the top level sees: 40 modules of 24 cells (960
-in all, 160 of them scan flops on ``pix_clk``) stand in the core, and the seven ``pix_clk`` chains grow to 1,500 or
-1,501 flops (four of 1,501). ECO 2 wires 73 spares of eight modules into revision 3's logic and adds, removes, moves
-and resizes no cell, so the chains keep those lengths, and the 15 spare flops that became revision 3's registers
-keep their places in them (``scan_chains.txt`` of the hand-off set gives the order).
+The spares change what the derivative's layout holds but not what the top level sees: 40 modules of 26 cells
+(1,040 in all, 160 of them scan flops on ``pix_clk``) stand in the core, and the seven ``pix_clk`` chains grow to
+1,500 or 1,501 flops (four of 1,501). ECO 2 wires 89 spares of ten modules into revision 3's logic and adds,
+removes, moves and resizes no cell, so the chains keep those lengths, and the 20 spare flops that became revision
+3's registers keep their places in them (``scan_chains.txt`` of the hand-off set gives the order). One chain now
+passes through a multiplexer of the change that the scan enable holds transparent in shift mode (behind
+``u_unmix.matrix_stage2[1]``); a tester's patterns see the same order and length.
 
 .. list-table:: Masks of ECO 2 against the derivative with spares
    :header-rows: 1
@@ -464,21 +466,21 @@ What the top level must provide
 Open items
 ----------
 
-No level is signed off. The whole sign-off of release 1.1's layout passed, that of the ECO layout of revision 2
-ended OPEN, and that of the compact derivative passed on its fifth route and, on its final route, failed only on
-the mutant check, for which it now has the same tool row as the other levels; every one of the project's own
-checks passed on all three final layouts. Open:
+No level is signed off. In release 1.4's release run (``--release``, ``runs/release_1_4.rst``) every check of
+the frozen level and of ECO 1 passed but the mutant score and, at ECO 1, the rerouted-net goal; the derivative's
+and ECO 2's results are in that record. Open:
 
-- mutants, at all three levels: the sign-off's proof that one survivor of the guided filter changes no output decides
+- mutants, at all four levels: the sign-off's proof that one survivor of the guided filter changes no output decides
   it only in some runs. With it the draw counts 26 of 30 caught and the check passes (whole sign-off of 94a6e94);
   without it, 25 of 30 against 26. One more survivor is caught by the bench in a four-state simulator and
   survives only because the sign-off's bench simulator folds an out-of-range write; the other three change no
   port in any cycle.
 - ECO 1's goal on rerouted nets: 406 against its plan's 400. This is a figure of the ECO, with no effect at the
   block's boundary.
+- ECO 2's slew at ss: seven pins on three nets of the change over 0.75 ns (0.960 ns worst), inside the block.
 
 The clock skew of 0.593 ns and the register clock-pin slew of 149.3 ps at the typical corner leave 7 ps and
 0.7 ps to their limits on release 1.1's outline, at both of its levels. In revision 2 on that outline the path
 from the register port's held address to the dropped-frame counter leaves 74 ps of setup at the slow corner. On
-the compact derivative the skew leaves 34 ps, the register clock-pin slew at tt 1.0 ps (149.04 ps), the clock slew
-at ss 6 ps (0.394 ns) and that path 1.516 ns.
+the compact derivative with spares (route 23) the skew leaves 65 ps, the register clock-pin slew at tt 14.8 ps
+(135.24 ps) and the clock slew at ss 24 ps (0.376 ns); ECO 2 keeps them within 5 ps (skew 0.540 ns).

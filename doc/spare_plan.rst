@@ -103,10 +103,11 @@ centroid of its share, so that no module lands on an SRAM or in a channel.
      - 28 of 35
    * - largest distance from a logic cell to the nearest module
      - 462 um (Manhattan), a buffer at the east edge
-     - 441 um, the same buffer
+     - 460 um (route 23), a repair buffer at the south edge (``load_slew11131``), since input-port buffers now
+       stand beside their pins; 441 um before that move (route 5)
    * - 95% of logic cells within
      - 207 um
-     - 202 um
+     - 203 um (route 23; 202 um on route 5)
    * - mean distance
      - 115 um
      - 112 um
@@ -114,8 +115,9 @@ centroid of its share, so that no module lands on an SRAM or in a channel.
 The spares are added once the logic is legalized, and only they move in their own legalization. A logic cell
 therefore keeps exactly the place it has without spares, and the clock tree, which is built from those places, is
 built as in release 1.3. The cells of a module go down in three rows from its site and settle in the free sites
-nearby. In the two densest bins of the guided filter a few cells find room only farther away: 29 of the 960 spare
-cells lie more than 50 um from their module's site and 7 more than 100 um, the farthest 654 um (module 19).
+nearby. In the two densest bins of the guided filter a few cells find room only farther away: on route 5, 29 of the
+960 spare cells lay more than 50 um from their module's site and 7 more than 100 um, the farthest 654 um (module
+19); with four buffers a module (route 23, 1,040 cells) the farthest is again 654 um.
 
 Connections
 -----------

@@ -348,3 +348,74 @@ unless a row says otherwise; figures that depend on the SRAMs rest on their typi
      - 0
      - 75 spares used
      - eco2
+   * - compact with spares, routes 11 to 20 (four buffers a module, port buffers, hub and tree settings, gate-copy
+       split, antenna check)
+     - 9ac66a3 with changes
+     - best of them route 14: tt clock-pin slew 135.27 ps, skew 0.591 ns, one antenna net; others not kept
+     - +0.699
+     -
+     - +0.077
+     -
+     - 0
+     - 60.0%
+     - compact_spares
+   * - compact with spares, route 21
+     - 9ac66a3
+     - sign-off of clocks, slack, electrical, antenna: pass; own clock_nets FAIL (one tapered met4 stretch)
+     - +0.675
+     - 0.000
+     - +0.089
+     -
+     - 0
+     - 60.0%
+     - compact_spares
+   * - compact with spares, route 23 (release layout)
+     - 41e3c6e
+     - skew 0.535 ns, tree slew 0.376 ns, tt clock-pin slew 135.24 ps; every own check passes
+     - +0.675
+     - 0.000
+     - +0.089
+     -
+     - 0
+     - 60.0%
+     - compact_spares
+   * - ECO 2, attempt 3 on route 10 (3a to 3i)
+     - 41f7830
+     - best 3h: setup +0.315 ns, 25 pins over the slew limit, 123 rerouted nets
+     - +0.315
+     -
+     - +0.089
+     -
+     - 0
+     - 2 buf_4 a module
+     - eco2
+   * - ECO 2, attempt 4 on route 21
+     - fdec526
+     - 153 rerouted nets (goal 150), 21 pins over the slew limit, scan chain 3 broken at the substitution
+     - +0.569
+     -
+     - +0.089
+     -
+     - 0
+     - 92 spares used
+     - eco2
+   * - ECO 2, attempt 4 on route 23 (release layout)
+     - 5183902
+     - 150 rerouted nets; frozen, equivalence, antenna, clocks pass; 7 pins over the slew limit
+     - +0.387
+     - 0.000
+     - +0.089
+     -
+     - 0
+     - 89 spares used
+     - eco2
+   * - release 1.4, second release run (four levels, --release)
+     - 5183902 and fef0c09
+     - frozen and ECO 1 rebuilt byte for byte; verdicts in the record
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_4
