@@ -4,39 +4,38 @@ Kiowa-RGBIR release notes
 Release 1.4
 -----------
 
-Release 1.4 puts 40 spare modules (960 cells, 160 of them scan flops) into the compact derivative's base layers
-and makes revision 3 of the block in that layout's metal alone (ECO 2, level ``kiowa_rgbir_eco2``). Revision 3 adds
-a forced matrix selection for calibrating the crosstalk matrices: CONTROL's MATRIX_FORCE (bit 2) and MATRIX_INDEX
-(bits 7:4), sampled at the frame start like BAYER_PHASE, and VERSION 0x030A (the interface specification). The
-spare cell plan and the ECO 2 plan give the design, and the design review rows S1 to S12 its review.
+Release 1.4 puts 40 spare modules (1,040 cells, 160 of them scan flops, four ``buf_4`` in each) into the compact
+derivative's base layers and makes revision 3 of the block in that layout's metal alone (ECO 2, level
+``kiowa_rgbir_eco2``). Revision 3 adds a forced matrix selection for calibrating the crosstalk matrices: CONTROL's
+MATRIX_FORCE (bit 2) and MATRIX_INDEX (bits 7:4), sampled at the frame start like BAYER_PHASE, and VERSION 0x030A
+(the interface specification). Its RTL registers the force beside the matrix index and selects the matrix at the
+row read, off the ratio count's path. The spare cell plan and the ECO 2 plan give the design, and the design
+review rows S1 to S12 its review.
 
-The derivative with spares keeps release 1.3's outline, floorplan and clock tree: the
-spares go into free sites once the logic is legalized, the tree is built over the logic's sinks, and each spare
-flop joins its nearest leaf. Its margins against release 1.3 (``runs/compact_spares.rst``): skew 28 ps (34 ps
-before), setup +0.724 ns, hold at ff +0.086 ns. Two margins were not held: the register clock-pin slew at tt
-(1.5 ps, set by a gate copy at its strongest cell, not by the trim's limit), and the clock slew at ss, which two
-hub nets of the tree now miss (0.415 ns against 0.4 ns) after three attempts.
+The derivative with spares keeps release 1.3's outline and floorplan; the spares go into free sites once the logic
+is legalized. Its release layout is route 23 (``runs/compact_spares.rst``): each lone input-port buffer stands
+beside its pin, the open antenna check runs in the detailed-route stage, wide clock-gate copies are split after the
+tree, and one more widening pass draws the clock nets at their rule's width. Its margins against release 1.3: skew
+65 ps (34 ps before), register clock-pin slew at tt 14.8 ps (1.0 ps), clock slew at ss 24 ps (6 ps), setup +0.675
+ns and hold at ff +0.089 ns (estimates through the SRAMs).
 
-ECO 2 uses 73 spares of eight modules: no cell is added, removed, moved or resized, 125 nets are routed again
-against a goal of 150, the base layers, met4, met5, the pins, the outline and the clock tree are unchanged, and the
-changed masks are ``mcon``, ``met1``, ``via``, ``met2``, ``via2`` and ``met3`` (``runs/eco2_gds_layers.txt``). The
-ECO layout is proved equal to revision 3's synthesis. Its new logic misses timing: the force path into
-``matrix_stage2`` by 1.692 ns at ss and the read-back by 0.083 ns, and old drivers that now reach spares far away
-exceed the slew limit (``runs/eco2.rst``), since the spares near the changed logic hold too few buffers.
+ECO 2 uses 89 spares of ten modules: no cell is added, removed, moved or resized, 150 nets are routed again against
+a goal of 150, the base layers, via3, met4, via4, met5, the pins, the outline and the clock tree are unchanged, and
+the changed masks are ``mcon``, ``met1``, ``via``, ``met2``, ``via2`` and ``met3``. The ECO layout is proved equal
+to revision 3's synthesis, its scan chains keep their lengths with the 20 used spare flops on them, its setup at ss
+with aging is +0.387 ns and its skew 0.540 ns. Seven pins on three nets stay over the 0.75 ns slew limit at ss
+(0.960 ns worst), where the spares stand too far from the drivers for a buffer (``runs/eco2.rst``).
 
-The release run (``runs/release_1_4.rst``) rebuilt all four levels from a clean clone of eb76704, releases 1.1 and
-1.2 byte for byte, and printed::
+The release run (``runs/release_1_4.rst``) rebuilt all four levels from a clean clone, releases 1.1 and 1.2 byte
+for byte, and printed with ``--release``::
 
-   SIGNOFF OPEN kiowa_rgbir (not signed off): 28 passed; open: mutants
-   SIGNOFF OPEN kiowa_rgbir_eco1 (not signed off): 28 passed; open: mutants, goals
-   SIGNOFF FAIL kiowa_rgbir_compact (not signed off): 25 passed; failed: antenna, clocks, record; open: mutants
-   SIGNOFF FAIL kiowa_rgbir_eco2 (not signed off): 23 passed; failed: frozen, antenna, slack, clocks, electrical, record; open: mutants
+   SIGNOFF FAIL kiowa_rgbir (not signed off): 28 passed; failed: mutants
+   SIGNOFF FAIL kiowa_rgbir_eco1 (not signed off): 28 passed; failed: mutants, goals
+   SIGNOFF FAIL kiowa_rgbir_compact (not signed off): 28 passed; failed: mutants
+   SIGNOFF FAIL kiowa_rgbir_eco2 (not signed off): 28 passed; failed: mutants, electrical
 
-The release build of the derivative (route 10) is not route 5: to pass the placed design's floorplan check in
-CI, the spare flops' scan enables now join the enable tree, and that changed the later repairs and routes enough
-to lose the tt clock-pin slew (151.48 ps) and two scan-input antenna ratios, and, at ECO 2, to route a tie net
-that had a via to met4 (``runs/compact_spares.rst``, ``runs/eco2.rst``). No level is signed off. The ``--release``
-runs were not made.
+No level is signed off: the mutant score's tool row stands at every level, ECO 1's rerouted-net goal at ECO 1 and
+the slew row at ECO 2 (``signoff/pending``).
 
 Release 1.3
 -----------

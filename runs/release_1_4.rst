@@ -1,81 +1,107 @@
 Release 1.4: clean-clone run
 ============================
 
-Release 1.4 adds the spare cells to the compact derivative and ECO 2 (revision 3) on it. The release run was made
-on a clean clone of commit eb76704, which holds every script and setting that a stage reads (later commits change
-documents, records and the pending list). Nothing else ran on the machine's layout CPUs but the project's own
-record work.
+Release 1.4 adds the spare cells to the compact derivative and ECO 2 (revision 3) on it. This record gives the
+release run of the final scripts (second release run); the first, on commit eb76704, is summarized at the end.
+Figures through the SRAMs rest on their typical-only view and are estimates.
 
 How the run was made
 --------------------
 
-``SIGNOFF_CORES=12 make signoff`` rebuilt the four levels from the clean clone in order: the kit views, the frozen
-synthesis and layout to GDS and views, ECO 1's patched sources, synthesis and stages on that database, the
-derivative with spares to GDS and views, and revision 3's sources, synthesis and ECO 2's stages on the
-derivative's database. To finish within the session, the whole sign-offs then ran two levels at a time rather than
-one after the other: the frozen level and ECO 1 as soon as their views existed, and the derivative and ECO 2 once
-``make signoff`` had built everything (the script stopped ``make signoff`` as it reached its first sign-off, and
-ran the same sign-off commands and own-check targets that its recipe runs). Each sign-off used six jobs.
+One clean clone (no build folder, no lock folder beside it) ran ``make signoff``'s
+per-level targets with ``SIGNOFF_FLAGS=--release``, so that each level's whole sign-off printed its release verdict:
 
-The builds took 17 minutes for the frozen level and ECO 1 and 17 more for the derivative and ECO 2; the
-first pair of sign-offs with their own checks took 41 minutes, the second pair 26 minutes for the sign-offs and
-33 minutes for their own checks. The whole run started at 17:32 and ended at 19:19.
+1. At commit 5183902: ``make -k -j 2 signoff-frozen signoff-eco1 SIGNOFF_FLAGS=--release SIGNOFF_CORES=5`` built the
+   kit views, the frozen synthesis and layout with its views, ECO 1's patched sources, synthesis and stages on that
+   database, and ran both levels' whole sign-offs side by side, each followed by its own checks.
+2. Pulled to commit fef0c09 (later commits change make targets, ECO 2's cone, the scan trace of the own check,
+   records and the pending list; no input of the frozen level or ECO 1): ``make compact-place compact-views`` and
+   ``make eco2-sources eco2-views`` built the derivative with spares and ECO 2 on its database.
+3. ``make -k signoff-compact`` and ``make -k signoff-eco2`` (``SIGNOFF_FLAGS=--release``, four and five jobs) ran
+   the two whole sign-offs with their own checks, the second starting once the frozen level's and ECO 1's had
+   ended, since four at once do not fit in the machine's memory.
+
+The runs were split so that the frozen level and ECO 1, whose inputs this release does not change, ran while the
+derivative's final scripts were being settled; make's content stamps then rebuilt nothing of theirs at the later
+commit. The whole run took from 23:05 to 00:57 (frozen level and ECO 1 with their own checks 55 minutes; the
+derivative's and ECO 2's builds 12 minutes; their sign-offs with own checks 58 and 53 minutes, side by side; ECO
+2's second whole sign-off 30 minutes).
 
 Rebuilt layouts
 ---------------
 
 - Release 1.1: the final DEF is release 1.1's, byte for byte (md5 9a008cab...).
 - ECO 1: the ECO layout of release 1.2, byte for byte (md5 3ac48d9e...).
-- The derivative with spares: the same DEF as the working build of route 10 (md5 44494d3f...).
-- ECO 2 on it: DEF md5 e1120b27...; 127 nets routed again; the per-layer GDS comparison with the derivative finds
-  every base layer equal and differences on mcon, met1, via, met2, via2, met3, via3 and met4 (one tie net).
+- The derivative with spares: route 23 of ``runs/compact_spares.rst``, the same DEF as the working build
+  (md5 11370335...).
+- ECO 2 on it: the same DEF as the working build of attempt 4 (md5 702316c3...), 150 nets routed again.
 
-Verdicts
---------
+Verdicts, as printed
+--------------------
 
 .. code-block:: text
 
-   SIGNOFF OPEN kiowa_rgbir (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
-   SIGNOFF OPEN kiowa_rgbir_eco1 (not signed off): 28 passed; open: mutants, goals; not applicable: lock, rebuilt, levels, faults
-   SIGNOFF FAIL kiowa_rgbir_compact (not signed off): 25 passed; failed: antenna, clocks, record; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
-   SIGNOFF FAIL kiowa_rgbir_eco2 (not signed off): 23 passed; failed: frozen, antenna, slack, clocks, electrical, record; open: mutants; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF FAIL kiowa_rgbir (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL kiowa_rgbir_eco1 (not signed off): 28 passed; failed: mutants, goals; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF FAIL kiowa_rgbir_compact (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL kiowa_rgbir_eco2 (not signed off): 27 passed; failed: mutants, electrical, record; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF FAIL kiowa_rgbir_eco2 (not signed off): 28 passed; failed: mutants, electrical; not applicable: lock, rebuilt, levels, faults
 
-``lock`` is not applicable in a clone with no lock folder beside it; ``signoff lock`` passes in the working
-checkout. ``record`` failed at the derivative and ECO 2 because ``runs/signoff.csv`` held route 5's figures and
-ECO 2's estimates; it now holds this run's. The other failures stand in ``signoff/pending`` with their causes:
+With ``--release`` an item on the pending list fails instead of standing open. ``lock`` is not applicable in a
+clone with no lock folder beside it; ``signoff lock`` passes in the working checkout. What failed:
 
-- the derivative: the register clock-pin slew at tt, 151.48 ps against 150 ps (route 5: 148.5 ps), and two scan
-  input nets over the met4 antenna ratio, which route 5 did not have;
-- ECO 2: the same two, via3 and met4 changed at one tie net (``spare_27_lo``), setup -1.718 ns on the force path
-  and -0.029 ns on a read-back path, and 67 pins over the slew limit at ss.
+- mutants, at all four levels: 25 of 30 caught against 26 (the shared survivor's proof cut off under its time
+  limit in every run; the tool rows of ``signoff/pending``);
+- ECO 1's rerouted nets, 406 against its plan's 400 (pending row);
+- ECO 2's slew at ss: 7 pins on three nets over 0.75 ns, 0.960 ns at worst (pending row);
+- ECO 2's ``record`` in the first run: ``runs/signoff.csv`` held an estimate of its excepted endpoints (16,140,
+  from the derivative's figure) against the run's 16,150. The row now holds the run's figures (commit 175eb53), and
+  ECO 2's whole sign-off ran again with ``--release`` on the same build (``build/signoff/kiowa_rgbir_eco2_release2``),
+  which printed the second ECO 2 line above.
 
-Own checks:
+The derivative's and ECO 2's own-check rows of the first release run (skew, clock slew, tt clock-pin slew, scan
+input antennas, ECO 2's setup, frozen via3 and met4) are gone: every one of those checks passes on these layouts.
+
+Own checks
+----------
 
 .. code-block:: text
 
    frozen   reset_x, reset_x_netlist, scan_shift (1476,1477,1476,1477,1476,1477,1477,47), clock_slew (0.365 ns),
-            clock_nets (122), aging_slack (+0.610), signal_layers: PASS; clock report 0.593 ns: PASS
-   ECO 1    the same checks PASS (chain 3 at 1,485; aging +0.074); clock report 0.593 ns: PASS
-   derivative  reset_x, scan_shift (1501 x 4, 1500 x 3, 47), clock_nets (118), aging_slack (+0.315),
-            signal_layers, floorplan check: PASS; clock_slew FAIL 0.417 ns at clock_level2_0/A;
-            clock report FAIL (2.581 to 3.260 ns, skew 0.679 ns)
-   ECO 2    reset_x, reset_x_netlist, scan_shift, chains (lengths unchanged, the 15 used spare flops on chains
-            2 to 4), clock_nets, signal_layers, floorplan check: PASS; clock_slew FAIL 0.417 ns; aging_slack FAIL
-            (-1.718 ns aged, -1.150 ns unaged); clock report FAIL (skew 0.679 ns); the count of changed nets
-            127 with FAIL on via3 and met4 (one net)
+            clock_nets (122), aging_slack (+0.610, hold +0.097), signal_layers: PASS;
+            clock report 2.713 to 3.306 ns, skew 0.593 ns: PASS
+   ECO 1    the same checks PASS (scan_shift chain 3 at 1,485; aging +0.074, hold +0.097);
+            clock report 2.713 to 3.306 ns, skew 0.593 ns: PASS
+   derivative  reset_x, reset_x_netlist, scan_shift (1501 x 4, 1500 x 3, 47), clock_slew (0.376 ns), clock_nets
+            (118), aging_slack (+0.675, unaged +1.148, hold +0.089), signal_layers, floorplan check: PASS;
+            clock report 2.630 to 3.165 ns, skew 0.535 ns: PASS
+   ECO 2    reset_x, reset_x_netlist, scan_shift (lengths unchanged), clock_slew (0.377 ns), clock_nets (118),
+            aging_slack (+0.387, unaged +0.869, hold +0.089), signal_layers: PASS; clock report 2.631 to
+            3.171 ns, skew 0.540 ns: PASS; count of changed nets 150, no frozen layer changed;
+            floorplan check and chain check: FAIL in the run, PASS at commit 747c421 (below)
 
-The ``--release`` runs of the four levels were not made: the session's time went to this run, and with the
-failures above their verdicts would be FAIL at every level (at the frozen level and ECO 1 on the mutant score, as
-in release 1.3's release runs).
-
-The frozen level's own checks first ran outside ``make`` in this run and failed for want of the settings that
-``make`` gives them (``CHECK reset_x FAIL missing:CHECK_SIMULATOR`` and the like), as a check that cannot run must;
-``make checks`` then ran them with those settings.
+ECO 2's floorplan check and chain check failed in the release run although the scan flush passed: their chain
+traces followed buffers and inverters only, and one chain of ECO 2 passes through the multiplexer that the scan
+enable holds open behind ``u_unmix.matrix_stage2[1]`` (``runs/eco2.rst``, attempt 4). Both traces now follow such a
+multiplexer or gate as the scan flush's trace does (commit 747c421). Run again in the same clone on the same build,
+both pass (``scan_chains 8 chains of 1501 1501 1501 1501 1500 1500 1500 47 flops``; ``CHECK chains PASS``, the 20
+used spare flops on chains 3 and 4); on the variant of attempt 4 without the scan term both fail, at 401 flops of
+chain 3.
 
 Landing checks
 --------------
 
-CI now also runs revision 3's bench, mutants and coverage, its synthesis with the equivalence proof and its early
-sign-off, and the derivative's flow with the spares. It was not timed on a clean clone before landing. From the
-parts' times on this machine it is expected to take about 25 minutes on an idle machine, over the aim of about 20;
-nothing was moved out of it.
+``make ci`` now runs its checks three at a time once the kit views exist (``CI_JOBS``), each sign-off and synthesis
+with four jobs or threads; one after the other with eight they took 1,426 s in the landing of commit 2b1ae11. A
+clean clone of fef0c09 ran ``.ci/run`` with every layout and sign-off held to three CPUs beside the release run,
+and passed in 1,914 s; that does not measure its time on an idle machine, which the landing's CI run gives. Nothing
+was moved out of CI.
+
+The first release run (commit eb76704)
+--------------------------------------
+
+The first release run, on commit eb76704, rebuilt all four levels from a clean clone, releases 1.1 and 1.2 byte for
+byte, and printed (without ``--release``) OPEN for the frozen level and ECO 1 and FAIL for the derivative's route 10
+(antenna, clocks, record) and for ECO 2 on it (frozen, antenna, slack, clocks, electrical, record); the derivative's
+own skew (0.679 ns) and clock slew (0.417 ns) checks failed. Routes 11 to 23 of ``runs/compact_spares.rst`` and
+attempts 3 and 4 of ``runs/eco2.rst`` mended those. Its ``--release`` runs were not made.
