@@ -94,8 +94,8 @@ Landing checks
 ``make ci`` now runs its checks three at a time once the kit views exist (``CI_JOBS``), each sign-off and synthesis
 with four jobs or threads; one after the other with eight they took 1,426 s in the landing of commit 2b1ae11. A
 clean clone of fef0c09 ran ``.ci/run`` with every layout and sign-off held to three CPUs beside the release run,
-and passed in 1,914 s; that does not measure its time on an idle machine, which the landing's CI run gives. Nothing
-was moved out of CI.
+and passed in 1,914 s. A clean clone of e07ec06 then ran ``.ci/run`` on the idle machine with nothing else
+running: it passed in 779 s (13 minutes), within the aim of about 20. Nothing was moved out of CI.
 
 The first release run (commit eb76704)
 --------------------------------------
