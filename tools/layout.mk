@@ -9,16 +9,18 @@ LAYOUT_KIT ?= build/kit
 LAYOUT_CPUS ?= 0-3
 LAYOUT_THREADS ?= 4
 
-# A derived level names its own settings file, read after flow/settings.tcl, and a folder whose stage scripts
-# take the place of those of the same name under flow/. The frozen level names neither.
+# A derived level names its own settings file, read after flow/settings.tcl, and folders whose stage scripts
+# take the place of those of the same name under flow/, the first folder that holds one winning. The frozen level
+# names neither. LAYOUT_EXTRA_INPUTS are further files that the level's settings read, stamped with them.
 LAYOUT_LEVEL_SETTINGS ?=
 LAYOUT_LEVEL_SCRIPTS ?=
-stage_script = $(firstword $(if $(LAYOUT_LEVEL_SCRIPTS),$(wildcard $(LAYOUT_LEVEL_SCRIPTS)/$(1).tcl)) flow/$(1).tcl)
+LAYOUT_EXTRA_INPUTS ?=
+stage_script = $(firstword $(foreach folder,$(LAYOUT_LEVEL_SCRIPTS),$(wildcard $(folder)/$(1).tcl)) flow/$(1).tcl)
 
 # Stages read the previous stage's database; settings come from flow/settings.tcl and these
 export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_KIT LAYOUT_LEVEL_SETTINGS
 LAYOUT_RUN = taskset -c $(LAYOUT_CPUS) $(LAYPNR) -exit
-LAYOUT_INPUTS := flow/settings.tcl $(LAYOUT_LEVEL_SETTINGS) $(LAYOUT_SDC) $(wildcard constraints/*.tcl)
+LAYOUT_INPUTS := flow/settings.tcl $(LAYOUT_LEVEL_SETTINGS) $(LAYOUT_EXTRA_INPUTS) $(LAYOUT_SDC) $(wildcard constraints/*.tcl)
 LAYOUT_INPUT_STAMPS := $(call stamp,$(LAYOUT_INPUTS))
 
 .PHONY: layout layout-place layout-check layout-clock layout-picture layout-clean

@@ -7,6 +7,8 @@ array set option {
     threads 8
     top kiowa_rgbir
     rtl {}
+    sdc constraints/func.sdc
+    sdc_dirs {}
 }
 array set option $argv
 
@@ -52,7 +54,12 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 read_rtl -top $option(top) -parameter NUM_MATRICES=$option(matrices) $rtl_files
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# A level whose constraints stand in a folder of their own names the folder of the shared ones as well
+set sdc_folders {}
+foreach folder $option(sdc_dirs) {
+    lappend sdc_folders -read_dir $folder
+}
+read_sdc -read_dir /opt/signoff {*}$sdc_folders $option(sdc)
 
 # Instantiated clock gates stay, also one whose enable turns out constant.
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
