@@ -39,6 +39,25 @@ $(ECO2_SRC)/patched.txt: $(call stamp,$(ECO_BASE_FILES) $(ECO2_PATCHES))
 	$(PYTHON) $(ECO2_SRC)/tests/cases/gen_cases.py --num-matrices $(NUM_MATRICES) > $(ECO2_DIR)/cases.log
 	sha256sum $(ECO2_PATCHES) > $@
 
+# The 100 MHz speed grade works on copies under build/fast/src, patched by revision 3's patches and then the
+# grade's own pipeline patches, in this order
+FAST_OWN_PATCHES := $(wildcard eco/7_fast_rtl.patch eco/8_fast_bench.patch)
+FAST_PATCHES := $(ECO2_PATCHES) $(FAST_OWN_PATCHES)
+include tools/fast.mk
+
+.PHONY: fast-sources
+fast-sources: $(FAST_SRC)/patched.txt
+
+$(FAST_SRC)/patched.txt: $(call stamp,$(ECO_BASE_FILES) $(FAST_PATCHES))
+	rm -rf $(FAST_SRC)
+	mkdir -p $(FAST_SRC)/model $(FAST_SRC)/tests/cases
+	cp -r rtl tb $(FAST_SRC)/
+	cp model/*.py $(FAST_SRC)/model/
+	cp tests/cases/gen_cases.py $(FAST_SRC)/tests/cases/
+	for file in $(FAST_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(FAST_SRC) < $$file || exit 1; done
+	$(PYTHON) $(FAST_SRC)/tests/cases/gen_cases.py --num-matrices $(NUM_MATRICES) > $(FAST_DIR)/cases.log
+	sha256sum $(FAST_PATCHES) > $@
+
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/patched.txt
 

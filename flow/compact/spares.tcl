@@ -162,7 +162,8 @@ proc scan_chain {index} {
           set next [list $inst $current]
           break
         }
-        if {[regexp {__(buf|clkbuf|dlygate|clkdlybuf)} [[$inst getMaster] getName]]} {
+        # non-inverting buffers only: bufinv is an inverter, with output Y
+        if {[regexp {__(buf|bufbuf|clkbuf|dlygate[0-9a-z]*|clkdlybuf[0-9a-z]*)_[0-9]+$} [[$inst getMaster] getName]]} {
           lappend frontier [[$inst findITerm X] getNet]
         }
       }
