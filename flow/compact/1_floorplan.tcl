@@ -183,6 +183,16 @@ puts [format "channels: columns A and B paired %.2f um, column C paired %.2f um,
 create_blockage -region [list $column_c [expr {$south_top + $macro_halo}] [expr {$column_c + $sram_width}] \
   [expr {$c1_y - $macro_halo}]] -max_density $paired_channel_density
 
+# A level that sets single_channel_density caps column C's two single channels the same way (the derivative
+# leaves them open)
+if {[info exists single_channel_density]} {
+  foreach {low high} [list [expr {$c1_y + $sram_height}] $c2_y [expr {$c2_y + $sram_height}] $north_y] {
+    create_blockage -region [list $column_c [expr {$low + $macro_halo}] [expr {$column_c + $sram_width}] \
+      [expr {$high - $macro_halo}]] -max_density $single_channel_density
+  }
+  puts "column C single channels: partial blockages at $single_channel_density%"
+}
+
 foreach inst [concat $line_buffer $guided_filter] {
   set box [$inst getBBox]
   puts [format "%-45s %-4s %8.2f %8.2f top %8.2f" [$inst getName] [$inst getOrient] \

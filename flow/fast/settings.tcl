@@ -5,3 +5,16 @@ source flow/compact/settings.tcl
 
 # The die may not pass the block's outline goal, the frozen level's die
 set die_area_max 7323260.0
+
+# Floorplan. Revision 3 synthesized at 10 ns is 451,163 um2 of cells (441,272 at 12.5 ns), and its faster paths
+# take more repair buffers. On the derivative's floorplan at 60% the trial's global route missed 3,510 tracks, all
+# horizontal in column C's single channel (59.56 um): the east strip's logic and the guided filter's reach across
+# the SRAM column only through column C's channels, and the guided filter's own logic filled them. Capping the single
+# channels at 30% moved the miss into the paired channel (2,426 to 3,432 tracks with it at 66 to 87 um). At 55%
+# the core is tall enough for column C's channels at 80 and 73 um with the paired and single channels capped at
+# 20%: the trial's netlist then missed 64 tracks, and kept 0.489 ns of setup slack after global route.
+set utilization 0.55
+set facing_channel_min 80.0
+set macro_spacing_min 73.0
+set paired_channel_density 20
+set single_channel_density 20
