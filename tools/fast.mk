@@ -112,3 +112,55 @@ fast-gds: fast-synth
 
 fast-views: fast-synth
 	$(MAKE) $(FAST_LEVEL) VIEW_CONSTRAINTS=constraints/fast views
+
+# The grade's views, whole sign-off and own checks come from the frozen rules, pointed at its folders and
+# constraints
+FAST_CHECK_ENV = CHECK_OUT=$(FAST_CHECK_DIR) CHECK_DESIGN=eco/kiowa_rgbir_fast.json CHECK_SDC_DIR=constraints/fast \
+	CHECK_NETLIST=$(FAST_VIEWS_DIR)/$(LAYOUT_TOP).v CHECK_DEF=$(FAST_LAYOUT_DIR)/$(LAYOUT_TOP).def \
+	CHECK_SPEF_DIR=$(FAST_SIGNOFF_DIR)/parasitics LAYOUT_LEVEL_SETTINGS=flow/fast/settings.tcl \
+	LAYOUT_DIR=$(FAST_LAYOUT_DIR) LAYOUT_SDC=$(FAST_SDC)
+
+# The whole sign-off of the grade's layout and the project's own checks on it; the checks run even when the
+# sign-off fails, and any failure fails the target
+fast-signoff: fast-sources fast-views
+	status=0; \
+	$(SIGNOFF) run $(FAST_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(FAST_SIGNOFF_DIR) || status=1; \
+	$(MAKE) fast-checks || status=1; \
+	$(MAKE) fast-checks-clock || status=1; \
+	$(MAKE) fast-check-floorplan || status=1; \
+	exit $$status
+
+fast-checks:
+	$(FAST_CHECK_ENV) scripts/checks/run_all.sh
+
+fast-checks-clock:
+	@mkdir -p $(FAST_CHECK_DIR)
+	$(FAST_CHECK_ENV) CLOCK_REPORT_STAGE=$(LAYOUT_FINAL_STAGE) CLOCK_REPORT_SINKS='spare_*_ff_*' \
+	  CLOCK_REPORT_SPEF=$(FAST_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef \
+	  taskset -c $(FAST_CPUS) $(LAYPNR) -exit scripts/clock_report.tcl > $(FAST_CHECK_DIR)/clock_report.log 2>&1; \
+	  status=$$?; grep -E '^(parasitics|pix_clk|cfg_clk|FAIL)|clock report|stages to' $(FAST_CHECK_DIR)/clock_report.log; \
+	  exit $$status
+
+fast-check-floorplan:
+	@mkdir -p $(FAST_CHECK_DIR)
+	$(FAST_CHECK_ENV) CHECK_STAGE=$(LAYOUT_FINAL_STAGE) \
+	  CHECK_SYNTH_CELL_AREA=$$(sed -n 's/^synthesized cells \([0-9.]*\) um2.*/\1/p' $(FAST_LAYOUT_DIR)/logs/1_floorplan.log) \
+	  taskset -c $(FAST_CPUS) $(LAYPNR) -exit scripts/check_floorplan.tcl > $(FAST_CHECK_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|     )|floorplan check' $(FAST_CHECK_DIR)/check_floorplan.log; exit $$status
+
+# The grade's layout picture, reduced to 64 colours; it is the README's picture, as the newest level
+fast-picture: fast-gds
+	$(FAST_CHECK_ENV) LAYOUT_PICTURE_STAGE=$(LAYOUT_TOP) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 4 -exit flow/picture.tcl > $(FAST_LAYOUT_DIR)/logs/picture_final.log 2>&1
+	convert $(FAST_LAYOUT_DIR)/$(LAYOUT_TOP).png -colors 64 runs/fast_layout.png
+
+# The aging and clock-net reports of the grade, on its sign-off's parasitics
+fast-reports:
+	$(MAKE) reports AGING_OUT=$(FAST_CHECK_DIR)/aging_report AGING_REPORT=runs/fast_aging_slack.txt \
+	  CLOCK_NETS_OUT=$(FAST_CHECK_DIR)/clock_nets_report CLOCK_NETS_REPORT=runs/fast_clock_nets.txt \
+	  $(FAST_CHECK_ENV)
+
+# Hand-off set of the grade, with its manifest and scan description
+fast-handoff: fast-views
+	$(MAKE) handoff-set $(FAST_LEVEL) HANDOFF_DIR=build/handoff_fast \
+	  HANDOFF_MANIFEST=runs/fast_handoff_manifest.txt SCAN_DESCRIPTION=runs/fast_scan_description.rst

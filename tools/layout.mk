@@ -134,10 +134,11 @@ VIEW_FILES = $(VIEWS_DIR)/$(LAYOUT_TOP).gds $(VIEWS_DIR)/$(LAYOUT_TOP).lef $(VIE
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/constraints/func.sdc: $(call stamp,$(LAYOUT_SDC) $(wildcard constraints/*.sdc constraints/*.tcl))
+$(VIEWS_DIR)/constraints/func.sdc: $(call stamp,$(LAYOUT_SDC) $(wildcard constraints/*.sdc constraints/*.tcl constraints/*/*.sdc constraints/*/*.tcl))
 	@mkdir -p $(VIEWS_DIR)/constraints $(VIEWS_DIR)/logs
-	for file in constraints/*.sdc constraints/*.tcl; do \
-		sed '/set_driving_cell/d' $$file > $(VIEWS_DIR)/constraints/$$(basename $$file); \
+	for file in constraints/*.sdc constraints/*.tcl constraints/*/*.sdc constraints/*/*.tcl; do \
+		mkdir -p $(VIEWS_DIR)/$$(dirname $$file); \
+		sed '/set_driving_cell/d' $$file > $(VIEWS_DIR)/$$file; \
 	done
 
 $(VIEWS_DIR)/$(LAYOUT_TOP).gds: $(FINAL_GDS)
