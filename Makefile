@@ -132,7 +132,9 @@ eco-early: $(ECO_SYNTH_DIR)/$(TOP).v
 # Every check that runs on a landing, for the frozen level, then ECO 1, then the compact derivative (its lock, its
 # flow through placement with the spares and the floorplan check, the early sign-off on that placement and the
 # equivalence of its placed netlist with revision 2's RTL), then revision 3 (its patch check, bench, mutants and
-# coverage, its synthesis with the equivalence proof, and the early sign-off on that netlist). Revision 2's bench
+# coverage, its synthesis with the equivalence proof, and the early sign-off on that netlist), then the 100 MHz
+# speed grade (its patch check and bench at 10 ns with mutants and coverage, its synthesis with the equivalence
+# proof, its flow through placement with the floorplan check, and the early sign-off on that placement). Revision 2's bench
 # and mutants run once, for both levels that share them. Once the kit views exist, the checks run CI_JOBS at a
 # time, in the order their prerequisites allow, with CI_THREADS jobs or threads for each sign-off and synthesis,
 # so that three use 12 of the 15 cores (run one after the other with eight, they took 1,426 s); each recipe's
@@ -144,20 +146,21 @@ ci: kit
 	$(MAKE) -j $(CI_JOBS) --output-sync=target SIGNOFF_CORES=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) ci-checks
 
 ci-checks: model-check cases-check kit bench synth equivalence layout-place equivalence-placed early eco-bench \
-	eco-early compact-lock compact-place compact-early compact-equivalence eco2-bench eco2-equivalence eco2-early
+	eco-early compact-lock compact-place compact-early compact-equivalence eco2-bench eco2-equivalence eco2-early \
+	fast-bench fast-equivalence fast-place fast-early-place
 
 # The derivative's design description names revision 2's patched sources
 compact-lock: eco-sources
 
 # Everything from a clean checkout to GDS and the hand-off views, for the frozen level, for ECO 1 on its database,
-# for the compact derivative with its spares and for ECO 2 on the derivative's database, with the whole sign-off
-# and the project's own checks of each level. The checks run even when a sign-off fails, and any failure fails the
+# for the compact derivative with its spares, for ECO 2 on the derivative's database and for the 100 MHz speed grade,
+# with the whole sign-off and the project's own checks of each level. The checks run even when a sign-off fails, and any failure fails the
 # target. In turn, the levels build and sign off in that order; with make -k -j 2 the derivative builds beside the
 # frozen level, and two levels' sign-offs run at once. SIGNOFF_FLAGS goes to each level's whole sign-off
 # (--release for the release bars).
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-frozen signoff-eco1 signoff-compact signoff-eco2
-signoff: signoff-frozen signoff-eco1 signoff-compact signoff-eco2
+.PHONY: signoff-frozen signoff-eco1 signoff-compact signoff-eco2 signoff-fast
+signoff: signoff-frozen signoff-eco1 signoff-compact signoff-eco2 signoff-fast
 
 signoff-frozen: kit synth layout-place layout-gds views
 	status=0; \
@@ -181,6 +184,10 @@ signoff-compact: compact-place compact-views
 signoff-eco2: eco2-sources compact-views
 	$(MAKE) eco2-views
 	$(MAKE) eco2-signoff
+
+# The speed grade's layout builds from its own synthesis, beside the others
+signoff-fast: fast-sources fast-place fast-views
+	$(MAKE) fast-signoff
 
 clean:
 	rm -rf build/*

@@ -7,9 +7,10 @@ read_liberty [dict get $corner_libs $corner]
 read_liberty $sram_lib
 read_db $result_dir/$final_stage.odb
 
-# Constraints without the driving cells, which the model would count into every arc
+# Constraints without the driving cells, which the model would count into every arc: the copy of the level's
+# functional constraints (sdc_file) under the views folder
 set ::clock_tree_built 1
-read_sdc $views_dir/constraints/func.sdc
+read_sdc $views_dir/$sdc_file
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [dict get $corner_rc_rules $corner]

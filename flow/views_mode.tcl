@@ -7,5 +7,6 @@ read_liberty $sram_lib
 read_db $result_dir/$final_stage.odb
 
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+# the mode's file beside the level's functional constraints (sdc_file)
+read_sdc [file join [file dirname $sdc_file] $mode.sdc]
 write_sdc $views_dir/${design}_$mode.sdc
