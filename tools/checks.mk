@@ -20,6 +20,7 @@ checks-selftest:
 	! $(PYTHON) scripts/checks/clock_nets.py --selftest-bad --out build/checks/selftest/clock_nets
 	! CHECK_SELFTEST_BAD=1 $(OPENROAD) -no_init -exit scripts/checks/aging_slack.tcl
 	! $(PYTHON) scripts/checks/signal_layers.py --selftest-bad --out build/checks/selftest/signal_layers
+	! $(PYTHON) scripts/checks/spare_reach.py --selftest-bad
 
 # Clock insertion and skew on the final layout, with the sign-off's slow-corner parasitics
 .PHONY: checks-clock

@@ -16,6 +16,9 @@ FAST_SIGNOFF_DIR ?= build/signoff/kiowa_rgbir_fast
 FAST_CHECK_DIR ?= build/checks_fast
 FAST_CPUS ?= 4-7
 FAST_TRIAL_DIR ?= $(FAST_DIR)/trial
+# The grade's synthesis aims at 90% of the period and leaves the rest to layout (the trial aims at the whole); the
+# grade's plan gives the reason
+FAST_SYNTH_AIM ?= 0.9
 
 # The grade's layout reads its own settings (which source the derivative's), stage scripts from flow/fast before
 # flow/compact, and the grade's constraints
@@ -31,6 +34,7 @@ FAST_TRIAL_LEVEL = $(FAST_LEVEL_COMMON) LAYOUT_DIR=$(FAST_TRIAL_DIR)/layout \
 define fast_stage_stamps
 $(1)/6_detail_place.odb: $$(call stamp,flow/compact/spares.tcl flow/spare_sites.py flow/fast/spare_buffers.tcl)
 $(1)/7_trial_cts.odb: $$(call stamp,flow/7_trial_cts.tcl flow/compact/spare_clock.tcl flow/compact/gate_split.tcl)
+$(1)/9_global_route.odb: $$(call stamp,flow/fast/spare_buffers.tcl)
 $(1)/10_detail_route.odb: $$(call stamp,flow/compact/extract_drawn.tcl flow/compact/antenna_check.tcl)
 endef
 $(eval $(call fast_stage_stamps,$(FAST_LAYOUT_DIR)))
@@ -40,12 +44,12 @@ $(eval $(call fast_stage_stamps,$(FAST_TRIAL_DIR)/layout))
 	fast-early-place fast-equivalence-placed fast-trial fast-route fast-gds fast-views fast-signoff fast-checks \
 	fast-checks-clock fast-check-floorplan fast-picture fast-reports fast-handoff
 
-# Synthesis of one RTL file list at 10 ns into a folder
+# Synthesis of one RTL file list at 10 ns into a folder, aimed at a share of the period ($(3); empty for the whole)
 define fast_synthesize
 	rm -rf $(1)
 	mkdir -p $(1)
 	$(GATESYN) --run-record $(1)/run.json tools/synth.tcl out $(1) kit $(KIT_DIR) sdc $(FAST_SDC) sdc_dirs constraints \
-	  matrices $(NUM_MATRICES) threads $(SYNTH_THREADS) rtl "$(2)" 2> $(1)/synth.log
+	  $(if $(3),aim $(3)) matrices $(NUM_MATRICES) threads $(SYNTH_THREADS) rtl "$(2)" 2> $(1)/synth.log
 	cat $(1)/cells_by_unit.rpt
 endef
 
@@ -65,16 +69,23 @@ $(FAST_RTL_FILES): $(FAST_SRC)/patched.txt
 fast-synth: $(FAST_SYNTH_DIR)/$(TOP).v
 
 $(FAST_SYNTH_DIR)/$(TOP).v: $(KIT_DIR)/kit.json \
-		$(call stamp,tools/synth.tcl $(CONSTRAINT_FILES) $(FAST_CONSTRAINT_FILES) $(FAST_RTL_FILES))
-	$(call fast_synthesize,$(FAST_SYNTH_DIR),$(FAST_RTL_FILES))
+		$(call stamp,tools/synth.tcl $(CONSTRAINT_FILES) $(FAST_CONSTRAINT_FILES) $(FAST_RTL_FILES)) \
+		$(FAST_DIR)/synth_aim_$(FAST_SYNTH_AIM)
+
+# The aim is part of the synthesis's input
+$(FAST_DIR)/synth_aim_%:
+	@mkdir -p $(@D)
+	rm -f $(FAST_DIR)/synth_aim_*
+	touch $@
+	$(call fast_synthesize,$(FAST_SYNTH_DIR),$(FAST_RTL_FILES),$(FAST_SYNTH_AIM))
 
 # The synthesized netlist of the grade against its RTL
 fast-equivalence: fast-synth
 	$(MAKE) -f tools/tools.mk eqcheck EQCHECK_NETLIST=$(FAST_SYNTH_DIR)/$(TOP).v EQCHECK_STAGES=$(FAST_SYNTH_DIR)/stages \
 	  EQCHECK_DIR=$(FAST_DIR)/equivalence RTL_FILES="$(FAST_RTL_FILES)"
 
-# Revision 3's bench at 10 ns on the grade's RTL, with mutants and coverage
-fast-bench: fast-sources
+# Revision 3's bench at 10 ns on the grade's RTL, with mutants and coverage; the bench reads revision 3's cases
+fast-bench: fast-sources eco2-sources
 	$(SIGNOFF) run $(FAST_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	  --out build/signoff/fast_bench
 
@@ -128,7 +139,17 @@ fast-signoff: fast-sources fast-views
 	$(MAKE) fast-checks || status=1; \
 	$(MAKE) fast-checks-clock || status=1; \
 	$(MAKE) fast-check-floorplan || status=1; \
+	$(MAKE) fast-check-spares || status=1; \
 	exit $$status
+
+# Every logic driver of the routed layout within the weaker _1 driver's slew reach of a spare buffer (the grade's
+# plan, section Spares: and2_1, 138 um)
+FAST_SPARE_LIMIT ?= 138
+fast-check-spares:
+	@mkdir -p $(FAST_CHECK_DIR)
+	$(PYTHON) scripts/checks/spare_reach.py --def $(FAST_LAYOUT_DIR)/$(LAYOUT_TOP).def --lef $(LAYOUT_LEFS) \
+	  --limit $(FAST_SPARE_LIMIT) > $(FAST_CHECK_DIR)/spare_reach.log 2>&1; status=$$?; \
+	  cat $(FAST_CHECK_DIR)/spare_reach.log; exit $$status
 
 fast-checks:
 	$(FAST_CHECK_ENV) scripts/checks/run_all.sh
