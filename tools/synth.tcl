@@ -9,6 +9,7 @@ array set option {
     rtl {}
     sdc constraints/func.sdc
     sdc_dirs {}
+    aim {}
 }
 array set option $argv
 
@@ -60,6 +61,11 @@ foreach folder $option(sdc_dirs) {
     lappend sdc_folders -read_dir $folder
 }
 read_sdc -read_dir /opt/signoff {*}$sdc_folders $option(sdc)
+
+# A level may aim synthesis at a share of its period, leaving the rest for layout; without one the share is 1
+if {$option(aim) ne ""} {
+    set_layout_estimate -figures [list aim $option(aim)]
+}
 
 # Instantiated clock gates stay, also one whose enable turns out constant.
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
