@@ -47,7 +47,7 @@
     ],
     "inc": [],
     "data": [
-      "build/fast/src/tests/cases"
+      "build/eco2/src/tests/cases"
     ],
     "plusargs": [
       "+test=workload",

@@ -22,11 +22,13 @@ set single_channel_density 20
 # Spare buffers within a weak driver's slew reach (flow/fast/spare_buffers.tcl). At the slow corner, with 0.22 ns
 # on its inputs, an or4_1 reaches the 0.75 ns transition limit at 0.052 pF and an and2_1 at 0.048 pF. Less about
 # 0.010 pF of its own loads and 0.002 pF of the buffer's input, at 0.2 fF a micron of routed wire and a detour of
-# 1.3, that is 138 to 154 um of Manhattan distance, so every logic driver gets a spare buffer within 150 um (the
-# first-pixel strobe of ECO 2 reached 0.960 ns with the nearest free buffer 171 um away). A driver in a grid
-# square is at most one pitch from the square's middle, and 130 um leaves 20 um for the buffer to find free sites.
-# A buffer takes a spare tie cell's low output within 40 um, or a tie cell of its own.
-set spare_buffer_reach 150.0
+# 1.3, that is 154 and 138 um of Manhattan distance (the first-pixel strobe of ECO 2 reached 0.960 ns with the
+# nearest free buffer 171 um away). The weaker and2_1 sets the reach, less 10 um for the clock tree's legalization,
+# which moved spare buffers by up to 9.6 um on the trial netlist: every logic driver gets a spare buffer within
+# 125 um at detailed placement. A driver in a grid square is at most one pitch from the square's middle, and 110 um
+# leaves 15 um for the buffer to find free sites. A buffer takes a spare tie cell's low output within 40 um, or a
+# tie cell of its own.
+set spare_buffer_reach 125.0
 set spare_buffer_cell sky130_fd_sc_hd__buf_4
-set spare_buffer_pitch 130.0
+set spare_buffer_pitch 110.0
 set spare_tie_reach 40.0

@@ -193,12 +193,23 @@ set buffer_sites [expr {[$buffer_master getWidth] / $site_step}]
 set tie_sites [expr {[$tie_master getWidth] / $site_step}]
 set tie_reach [expr {$spare_tie_reach * $dbu}]
 set added 0
-set listing [open $result_dir/spare_buffers.txt w]
+# A later pass (after the global route's repair) numbers on from the buffers already there, and lists its own
+set serial 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_buf_([0-9]+)$} [$inst getName] -> number]} {
+    set serial [expr {max($serial, [scan $number %d])}]
+  }
+}
+set listing_name spare_buffers
+if {[info exists spare_buffer_pass]} {
+  set listing_name spare_buffers_$spare_buffer_pass
+}
+set listing [open $result_dir/$listing_name.txt w]
 
 proc add_buffer {x y} {
-  global block added buffer_master tie_master buffer_sites tie_sites ties tie_reach listing dbu
+  global block added serial buffer_master tie_master buffer_sites tie_sites ties tie_reach listing dbu
   incr added
-  set name [format "spare_buf_%03d" $added]
+  set name [format "spare_buf_%03d" [incr serial]]
   set buffer [odb::dbInst_create $block $buffer_master $name]
   lassign [take_sites $x $y $buffer_sites 0] cell_x cell_y orient
   $buffer setOrient $orient
@@ -292,7 +303,7 @@ lassign $worst largest worst_x worst_y worst_name
 puts [format "spare buffer reach: %d added, largest distance from a logic driver to the nearest spare buffer %.1f um\
   (%s at %.1f %.1f), 95%% within %.1f um, reach %.1f um" $added [expr {$largest / double($dbu)}] $worst_name \
   [expr {$worst_x / double($dbu)}] [expr {$worst_y / double($dbu)}] [expr {$within / double($dbu)}] $spare_buffer_reach]
-if {$largest / double($dbu) > $spare_buffer_reach + 10.0} {
+if {$largest / double($dbu) > $spare_buffer_reach} {
   error [format "spare buffers: %s is %.1f um from the nearest spare buffer, beyond the reach of %.1f um" \
     $worst_name [expr {$largest / double($dbu)}] $spare_buffer_reach]
 }
