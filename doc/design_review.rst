@@ -571,3 +571,114 @@ that layout (S2, S5). S1 to S12 are that review's findings.
      - low
      - The plan states that the design is built with 10 stored matrices and gives the clamp as NUM_MATRICES - 1.
      - Bench runs over indices 10 to 15.
+
+Speed grade
+-----------
+
+The speed grade plan, as written before the grade's first routed run, was reviewed by a reader who had only the
+requirements, the work request for the grade and the plan. The reader worked the half-cycle SRAM read with the aged
+macro derate, the running-sum loop, the sensor input and the east output, the crossings at 10 ns, the matrix copy
+and the frame configuration against the deeper pipeline, hold at ff, IR drop and the spare reach through them, with
+numbers. F1 to F11 are that review's findings; the fixes went into the plan before the grade's first routed run,
+and the tests and runs are those named (the grade's run records and release record hold their results).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - SRAM read in half a cycle: 5.0 ns less 0.61 ns of derated access leaves 3.7 ns, but the plan gives no
+       source for the macro's 1.144 derate, a typical-only view carries no slow-corner slow-down, and the falling
+       edge's duty-cycle error is in no budget.
+     - medium
+     - The plan states the derate (10% OCV for a typical-only view times 4% aging, the constraints' own), marks
+       every SRAM path an estimate, and keeps the read's slack above 1.2 ns, about the access time doubled again
+       at the slow corner plus a duty-cycle error of 0.2 ns.
+     - Sign-off ``slack`` at ss with aging on the routed grade; the read half cycle per macro from the path report
+       (``scripts/trial_paths.tcl``) in the grade's run record.
+   * - F2
+     - The running-sum loop has no figure in the plan; at about 1 ns a carry a ripple wider than 8 bits would miss
+       8.5 ns.
+     - medium
+     - The one-cycle loops are green_sum and green_top_sum (14-bit accumulations over each pair of cell columns,
+       the register fed back through one adder); the column-sum update into the right_* registers follows them.
+       Their worst slack is reported on the grade's placed and routed runs.
+     - Path report to green_sum, green_top_sum and right_* in the grade's run record; sign-off ``slack``.
+   * - F3
+     - Ports against the clock's mean arrival: one register may sit the whole 0.6 ns skew from the mean, not half;
+       the final add that the unmixing change moves ahead of the resampling unit's output registers has no figure.
+     - low
+     - The plan takes the full skew (3.1 ns left on the input, 3.2 ns on the output, about 1 ns used); the port
+       budgets are the sign-off's (against the mean arrival, as the locked limits give), and the moved add is
+       reported.
+     - Sign-off ``slack`` (port paths at ss with aging) and the path report into the resampling unit's output
+       registers in the grade's run record.
+   * - F4
+     - The crossing bound of one 10 ns period ignores clock latency and skew (up to 0.6 ns), more than the trial's
+       +0.230 ns on held_rdata, unless the request launches after the held words.
+     - medium
+     - Reasoned in the plan from the RTL: the held words and the request launch on the same cfg_clk edge; the pix
+       side acts on the second synchronizer stage's output, so the held words are read no earlier than the second
+       pix_clk edge after the request is first sampled, and have two periods less setup. The bound of one period
+       leaves a whole period for skew and settling; it is kept at one period, as on the released levels.
+     - Sign-off ``crossings`` and ``exceptions``; the bounded paths' slack in the grade's run record; the bench's
+       register tests at 10 ns.
+   * - F5
+     - One clock more in the guided filter against the matrix copy and the frame configuration at the frame start.
+     - medium
+     - The copy waits 128 clocks after the TUSER that took the commit, and under the shortest vertical blanking
+       the previous frame's last pixels reach the unmixing stage up to about 60 clocks after it (61 with the added
+       clock), so 67 clocks remain. Epsilon takes a third register so that a frame's epsilon meets its own pixels;
+       x, y, first and last ride the lengthened pixel delay line.
+     - Revision 3's bench at 10 ns on the grade's RTL (its commit, edges, back-to-back and threshold runs), and
+       a differential bench of revision 3 against the grade (``tests/fast_compare``) with writes at every clock
+       from 8 before to 8 after a frame's first pixel, comparing every output beat one clock later.
+   * - F6
+     - The plan does not treat hold: new register-to-register paths without logic (the added pixel delay stage,
+       epsilon's third register, the registered pair base), SRAM address pins against a typical-only view, and
+       hold buffers in column C's channels.
+     - medium
+     - The flow repairs hold at both corners with its margin and in the shift paths (scan enable free in the
+       repair sessions), as on the derivative; the plan says so and the grade's records give hold at ff.
+     - Sign-off ``slack`` (hold at ss, tt and ff, both modes) and the hold figures against the derivative's in the
+       grade's run record.
+   * - F7
+     - IR drop holds (0.75 to 0.82% estimated) but compares with the whole 2%.
+     - low
+     - The block's own limit is 2% per rail (the locked limit); the integration notes give the figure for a top.
+     - Sign-off ``ir`` at the grade's power (SRAMs at 10 mW each, an estimate).
+   * - F8
+     - The 150 um spare reach is the or4_1's; the and2_1 reaches 138 um, the stop limit of 160 um passed both,
+       the tree's legalization moves buffers by up to 10 um, and cells added by the tree and the repairs were
+       never measured.
+     - high
+     - Reach set by the and2_1, less 10 um for the tree's moves: 125 um at placement on a 110 um grid, the stage
+       stopping past it; a second pass after the global route's repair covers the cells that the tree and repairs
+       add; the routed layout is measured against 138 um.
+     - ``make fast-check-spares`` (scripts/checks/spare_reach.py, seen to fail on a made-up layout and on the
+       first routed layout without the second pass: 151 drivers beyond 138 um, the farthest 284.4 um).
+   * - F9
+     - Budget arithmetic: at 12.5 ns the register-to-register budget is 11.0 ns, not 10.6 ns, and the SRAM read's
+       4.97 ns, not 4.8 ns; the 0.3 ns of clock pessimism is not derived.
+     - low
+     - Corrected in the plan; the pessimism is the late/early derate spread (0.142) over about 2.1 ns of
+       non-common clock path.
+     - None beyond the corrected text.
+   * - F10
+     - Column C's congestion with the grade's larger netlist: the trial netlist still missed 64 tracks at 55%.
+     - medium
+     - The grade's netlist is taken to detailed routing only with the global route's overflow near the trial's
+       and no edge short of tracks; the fallback is 50% utilization (6.8 mm², within the goal), keeping the caps.
+     - The global route of the grade's netlist and the router's violation count in the grade's run record.
+   * - F11
+     - Clock tree margins cannot be checked: the derivative's insertion and skew are not given, and the trunk rule
+       is double width and double spacing, not "full width".
+     - low
+     - The plan gives release 1.4's derivative (insertion 2.630 to 3.165 ns, skew 0.535 ns) and the rule as
+       written.
+     - The clock report and clock-net report of the routed grade.
