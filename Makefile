@@ -111,6 +111,12 @@ formal-mutants:
 	$(PYTHON) tests/formal/mutant_equivalence.py
 	$(PYTHON) tests/formal/mutant_equivalence.py --selftest-bad
 
+# Revision 3 against the speed grade, side by side on the same inputs: every ISP stream beat one clock later, the
+# register port cycle for cycle (tests/fast_compare)
+.PHONY: fast-compare
+fast-compare: eco2-sources
+	GRADE_PATCHES="$(FAST_OWN_PATCHES)" tests/fast_compare/run.sh
+
 # An out-of-range write to a negatively indexed array in the bench simulator and the four-state simulator; fails
 # while the two differ
 .PHONY: array-fold
@@ -134,7 +140,8 @@ eco-early: $(ECO_SYNTH_DIR)/$(TOP).v
 # equivalence of its placed netlist with revision 2's RTL), then revision 3 (its patch check, bench, mutants and
 # coverage, its synthesis with the equivalence proof, and the early sign-off on that netlist), then the 100 MHz
 # speed grade (its patch check and bench at 10 ns with mutants and coverage, its synthesis with the equivalence
-# proof, its flow through placement with the floorplan check, and the early sign-off on that placement). Revision 2's bench
+# proof, its flow through placement with the floorplan check, the early sign-off on that placement, and the
+# side-by-side comparison with revision 3). Revision 2's bench
 # and mutants run once, for both levels that share them. Once the kit views exist, the checks run CI_JOBS at a
 # time, in the order their prerequisites allow, with CI_THREADS jobs or threads for each sign-off and synthesis,
 # so that three use 12 of the 15 cores (run one after the other with eight, they took 1,426 s); each recipe's
@@ -147,7 +154,7 @@ ci: kit
 
 ci-checks: model-check cases-check kit bench synth equivalence layout-place equivalence-placed early eco-bench \
 	eco-early compact-lock compact-place compact-early compact-equivalence eco2-bench eco2-equivalence eco2-early \
-	fast-bench fast-equivalence fast-place fast-early-place
+	fast-bench fast-equivalence fast-place fast-early-place fast-compare
 
 # The derivative's design description names revision 2's patched sources
 compact-lock: eco-sources
