@@ -17,6 +17,8 @@ def main():
     parser.add_argument("out", help="lines of: module x y cells area")
     parser.add_argument("--core", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--bin", type=float, default=400.0, help="bin size, um")
+    parser.add_argument("--min-cells", type=int, default=1,
+                        help="logic cells a bin must hold to be given a module of its own (default 1: any logic)")
     args = parser.parse_args()
 
     names = []
@@ -40,9 +42,10 @@ def main():
     key = row * columns + column
     area = numpy.bincount(key, weights=weights, minlength=columns * bin_rows)
 
-    # One module in every bin that holds logic, so that no logic is far from a spare, and the rest in proportion to
-    # the logic area by largest remainders
-    count = (area > 0).astype(int)
+    # One module in every bin that holds logic (at least --min-cells cells of it), so that no logic is far from a
+    # spare, and the rest in proportion to the logic area by largest remainders
+    cells = numpy.bincount(key, minlength=columns * bin_rows)
+    count = ((area > 0) & (cells >= args.min_cells)).astype(int)
     rest = args.modules - count.sum()
     if rest < 0:
         sys.exit(f"{count.sum()} bins hold logic, more than {args.modules} modules")

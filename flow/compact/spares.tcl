@@ -24,7 +24,8 @@ close $cell_list
 
 exec python3 flow/spare_sites.py $result_dir/spares.logic $spare_modules $result_dir/spares.sites \
   --core {*}[lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}] \
-  --bin $spare_bin >@ stdout
+  --bin $spare_bin {*}[expr {[info exists spare_bin_min_cells] ? [list --min-cells $spare_bin_min_cells] : {}}] \
+  >@ stdout
 
 set clock_net [[$block findBTerm $spare_clock] getNet]
 

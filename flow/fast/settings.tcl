@@ -32,3 +32,41 @@ set spare_buffer_reach 125.0
 set spare_buffer_cell sky130_fd_sc_hd__buf_4
 set spare_buffer_pitch 110.0
 set spare_tie_reach 40.0
+
+# Spare modules go to bins of at least 50 logic cells. On the grade's first layouts three modules stood in bins that
+# held only two to five input-port buffers at the south edge, 500 to 800 um from any register's clock; the spare
+# buffers cover such places.
+set spare_bin_min_cells 50
+
+# Clock nets routed again below met4 with diodes by their gate pins (flow/11_clock_layers.tcl): the frozen form
+# stops when a pin that already has a diode breaks the ratio again. On the grade's layouts one diode_2 by a clock
+# gate copy's CLK was not always enough (three pins on one layout), so a pin that breaks the ratio again takes one
+# more diode, within the same number of tries.
+proc route_with_pin_diodes {stage} {
+  set options [list -output_drc $::result_dir/$stage.drc.rpt \
+    -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer -verbose 1 \
+    {*}[route_first [concat {*}[dict values [trunk_nets]]]] {*}[antenna_cure_off]]
+  set pins {}
+  for {set try 1} {$try <= $::route_diode_tries} {incr try} {
+    trial_begin
+    detailed_route {*}$options
+    set violations [check_antennas -report_file $::result_dir/$stage.antenna.rpt]
+    puts "route try $try: $violations antenna violations with [llength $pins] pin diodes"
+    if {$violations == 0} {
+      trial_end 1
+      return
+    }
+    set found [antenna_violations $::result_dir/$stage.antenna.rpt]
+    if {[llength $found] == 0} {
+      error "$stage: $violations antenna violations counted, but no pin in the report"
+    }
+    trial_end 0
+    set again [lmap entry $found {expr {[lsearch -exact $pins $entry] >= 0 ? $entry : [continue]}}]
+    if {[llength $again] > 0} {
+      puts "pins that break the ratio again, with one more diode: [join [lmap entry $again {join [lrange $entry 1 2] /}] {, }]"
+    }
+    place_pin_diodes $found
+    lappend pins {*}$found
+  }
+  error "$stage: antenna violations left after $::route_diode_tries tries"
+}
