@@ -88,6 +88,10 @@ help:
 	@echo "make compact-trial  the compact derivative through global route, into build/compact/layout"
 	@echo "make compact-signoff  the compact derivative to GDS and views, its whole sign-off and own checks"
 	@echo "make compact-handoff  the compact derivative's hand-off set in build/handoff_compact"
+	@echo "make fast-trial-place the speed grade's trial: revision 3 synthesized and placed at 10 ns"
+	@echo "make fast-signoff     the 100 MHz speed grade to GDS and views, its whole sign-off and own checks"
+	@echo "make fast-handoff     the speed grade's hand-off set in build/handoff_fast"
+	@echo "make fast-compare     revision 3 and the speed grade side by side on the same inputs"
 
 # Reference model self-test and the floating-point study of the filter
 model-check:
@@ -239,6 +243,7 @@ handoff: eco-views views
 	@tail -2 $(HANDOFF_MANIFEST)
 	$(MAKE) compact-handoff
 	$(MAKE) eco2-handoff
+	$(MAKE) fast-handoff
 
 # Hand-off set of revision 3, the ECO 2 layout: its LEF against the derivative's, and the list of GDS layers that
 # differ from the derivative's GDS, from a per-layer comparison that fails on any change to a base layer

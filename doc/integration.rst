@@ -5,6 +5,8 @@ Kiowa-RGBIR is delivered as a hard block for the camera processor's top level. T
 integration receives and what it must provide. It describes revision 2 of the block (release 1.2), which ECO 1
 made on the layout of release 1.1; the section Changes in revision 2 lists what differs. Release 1.3 adds the
 compact derivative, revision 2 laid out again on a smaller outline; its section gives what differs for it.
+Release 1.4 adds revision 3 in the derivative's metal, and release 1.5 the 100 MHz speed grade; their sections
+give what differs.
 Release 1.4 adds spare cells to the derivative and revision 3, made in the derivative's metal by ECO 2 (section
 Revision 3 and ECO 2). Ports, registers and the stream rules are in the Kiowa-RGBIR interface specification. The floorplan and the clock and power plans are in the Kiowa-RGBIR specification.
 
@@ -452,6 +454,42 @@ passes through a multiplexer of the change that the scan enable holds transparen
 ``make handoff`` builds revision 3's set in ``build/handoff_eco2`` with its manifest
 (``runs/eco2_handoff_manifest.txt``), which records the LEF's comparison with the derivative's and the list of GDS
 layers that differ (``runs/eco2_gds_layers.txt``).
+
+The 100 MHz speed grade (release 1.5)
+-------------------------------------
+
+Release 1.5 adds the speed grade, level ``kiowa_rgbir_fast``: revision 3 with pipeline changes, laid out on its
+own outline at a ``pix_clk`` of 10 ns for a 75 frames/s driver-monitoring mode (1280x960 on the same 1,376-clock
+line, 969 lines a frame). The speed grade plan gives the design, and the design review rows F1 to F11 its review.
+The figures below come from the grade's final layout and its whole sign-off (``runs/fast.rst``, SIGNOFF-RUN).
+
+What an integrator changes from the 80 MHz block:
+
+- ``pix_clk`` at 10 ns (100 MHz); ``cfg_clk`` stays at 40 ns (25 MHz) and scan shift at 50 ns (20 MHz).
+- The outline and every pin position: the grade's die is 3,148.24 x 1,981.18 um (6.237 mm²), with the pins on
+  the same sides and layers as before; its LEF gives the shapes. Pin centres, in um from the die's lower left
+  corner: ``s_axis_*`` on the west edge at y = 889.8 to 1,140.0, ``pix_rst_n`` on the west edge at y = 417.9,
+  ``m_axis_*`` on the east edge at y = 999.9 to 1,189.0, the register port with ``cfg_clk`` and ``cfg_rst_n`` on
+  the north edge at x = 2,862.3 to 2,902.8, ``pix_clk`` on the south edge at x = 30.1, ``scan_en`` and
+  ``test_mode`` at x = 199.9 and 198.9, ``scan_in*`` at x = 928.5 to 2,073.4 and ``scan_out*`` at x = 930.4 to
+  2,879.8 on the south edge, and 66 VDD and 64 VSS met5 strap ends on the west and east edges.
+- The latency grows by one clock, to 4,169 ``pix_clk`` cycles from the first input pixel to the first output
+  pixel (bench figure); every output beat leaves one clock later than revision 3's, and the register port, the
+  registers, VERSION (0x030A) and every other behaviour at the ports are revision 3's, cycle for cycle. Software
+  cannot tell the grade from revision 3 by VERSION; the grade is a layout of revision 3's function.
+- The port budgets stay in ns: 5.6 ns of input delay on the sensor stream (4.4 ns left in the block at 10 ns),
+  5.0 ns of output delay on the ISP stream, 20 ns each way on the register port, all against the mean
+  ``pix_clk`` (or ``cfg_clk``) arrival at the block's registers. CLOCK-FIGURES
+- Timing views: the grade's own Liberty and SPEF of each corner, netlists and SDC by mode (``make fast-handoff``,
+  ``build/handoff_fast``, manifest ``runs/fast_handoff_manifest.txt``). The grade's SDC files stand in
+  ``constraints/fast``: the pix_clk period and the two bounds of one pix_clk period (register port crossing,
+  reset release) at 10 ns.
+- Power and supply: POWER-FIGURES
+- Scan: eight chains as before, the seven ``pix_clk`` chains of 1,614 or 1,615 flops (11,142 scan flops and the 160
+  spare flops) and the ``cfg_clk`` chain of 47; the grade's scan description gives the order.
+
+The grade's spares: the 40 modules of the spare cell plan, each with a leaf buffer of its own, and further spare
+``buf_4`` cells so that every logic driver has a spare buffer within 138 um (123.7 um on the final layout).
 
 What the top level must provide
 -------------------------------
