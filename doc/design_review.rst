@@ -682,3 +682,15 @@ and the tests and runs are those named (the grade's run records and release reco
      - The plan gives release 1.4's derivative (insertion 2.630 to 3.165 ns, skew 0.535 ns) and the rule as
        written.
      - The clock report and clock-net report of the routed grade.
+
+Results of the covering runs (the grade's run record and its whole sign-off on build/fast, stages of commit
+9971c16): F1, the SRAM reads pass the sign-off's ``slack`` (setup +0.852 ns over all paths, estimates through the
+SRAMs); F2, the loop registers are inside that slack; F3, ports pass ``slack`` against the mean arrival; F4,
+``crossings`` and ``exceptions`` pass and the bench's register tests pass at 10 ns; F5, the bench passes with a
+latency of 4,169 clocks and the side-by-side bench finds 0 mismatches over six seeds with writes at every clock
+from 8 before to 8 after a frame's first pixel (its third-register case, epsilon's added stage skipped, shows no
+port difference under legal input: epsilon reaches the filter at least 29 clocks after the previous frame's last
+column); F6, hold at ff +0.060 ns in both modes; F7, IR drop 0.81% (estimate); F8, the routed layout's farthest
+logic driver is 123.7 um from a spare buffer (limit 138 um); F10, the grade's global route missed 137 tracks with no
+edge short of tracks, and detailed routing ended without violations; F11, the grade's skew is 0.751 ns, over the
+limit (open, four tree variants tried, ``signoff/pending``).

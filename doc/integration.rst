@@ -461,7 +461,7 @@ The 100 MHz speed grade (release 1.5)
 Release 1.5 adds the speed grade, level ``kiowa_rgbir_fast``: revision 3 with pipeline changes, laid out on its
 own outline at a ``pix_clk`` of 10 ns for a 75 frames/s driver-monitoring mode (1280x960 on the same 1,376-clock
 line, 969 lines a frame). The speed grade plan gives the design, and the design review rows F1 to F11 its review.
-The figures below come from the grade's final layout and its whole sign-off (``runs/fast.rst``, SIGNOFF-RUN).
+The figures below come from the grade's final layout and its whole sign-off (``runs/fast.rst``, the whole sign-off of build/fast on the stages of commit 9971c16).
 
 What an integrator changes from the 80 MHz block:
 
@@ -479,12 +479,19 @@ What an integrator changes from the 80 MHz block:
   cannot tell the grade from revision 3 by VERSION; the grade is a layout of revision 3's function.
 - The port budgets stay in ns: 5.6 ns of input delay on the sensor stream (4.4 ns left in the block at 10 ns),
   5.0 ns of output delay on the ISP stream, 20 ns each way on the register port, all against the mean
-  ``pix_clk`` (or ``cfg_clk``) arrival at the block's registers. CLOCK-FIGURES
+  ``pix_clk`` (or ``cfg_clk``) arrival at the block's registers. The mean ``pix_clk`` arrival is 2.727 ns at ss,
+  1.558 ns at tt and 1.081 ns at ff (``cfg_clk``: 1.143, 0.664 and 0.453 ns); the receiver's launching clock is
+  balanced against these. The ``pix_clk`` insertion is 2.484 to 3.234 ns at ss with aging (limit 3.5 ns), and the
+  skew 0.751 ns, over the specification's 0.6 ns (an open row): an integrator who budgets the block's clock
+  uncertainty should take the grade's skew as measured.
 - Timing views: the grade's own Liberty and SPEF of each corner, netlists and SDC by mode (``make fast-handoff``,
   ``build/handoff_fast``, manifest ``runs/fast_handoff_manifest.txt``). The grade's SDC files stand in
   ``constraints/fast``: the pix_clk period and the two bounds of one pix_clk period (register port crossing,
   reset release) at 10 ns.
-- Power and supply: POWER-FIGURES
+- Power and supply: 210.2 mW on the bench's workload (127.9 mW of it in the SRAMs at 10 mW each, 26.3 mW in the
+  clock tree; estimates, the SRAMs having no characterized power), against 160.8 mW for the 80 MHz derivative, so
+  the top's grid carries about 30% more current at this block. The block's own static drop is 0.81% (14.6 mV) per
+  rail, leaving the top the rest of the 2% budget.
 - Scan: eight chains as before, the seven ``pix_clk`` chains of 1,614 or 1,615 flops (11,142 scan flops and the 160
   spare flops) and the ``cfg_clk`` chain of 47; the grade's scan description gives the order.
 
@@ -516,6 +523,10 @@ and ECO 2's results are in that record. Open:
 - ECO 1's goal on rerouted nets: 406 against its plan's 400. This is a figure of the ECO, with no effect at the
   block's boundary.
 - ECO 2's slew at ss: seven pins on three nets of the change over 0.75 ns (0.960 ns worst), inside the block.
+- The speed grade's clock tree (release 1.5): skew 0.751 ns over the specification's 0.6 ns, six tree pins at
+  0.411 ns over the 0.4 ns clock slew limit at ss, and 17 clock nets with short narrow met4 and met5 landings against
+  the clock-net rule, all measured by the project's own checks; the sign-off's checks pass on that layout but for its
+  first record.
 
 The clock skew of 0.593 ns and the register clock-pin slew of 149.3 ps at the typical corner leave 7 ps and
 0.7 ps to their limits on release 1.1's outline, at both of its levels. In revision 2 on that outline the path

@@ -1,6 +1,33 @@
 Kiowa-RGBIR release notes
 =========================
 
+Release 1.5
+-----------
+
+Release 1.5 adds the 100 MHz speed grade (level ``kiowa_rgbir_fast``) for a 75 frames/s driver-monitoring mode:
+revision 3 at a ``pix_clk`` of 10 ns, laid out on its own outline with spares. Every other target of the
+requirements stands; the port budgets stay in ns, ``cfg_clk`` at 25 MHz and scan shift at 20 MHz. The speed grade
+plan gives the budgets and the design, and the design review rows F1 to F11 its review.
+
+A trial synthesized and laid out revision 3 unchanged at 10 ns (``runs/fast_trial.rst``): -0.091 ns after the
+global route's repair, with 3,510 tracks missing in column C's single channel. The grade's RTL (``eco/7_fast_rtl.patch``)
+changes three units at the trial's tightest paths: pair sums beside the tentative interpolation's window, the
+unmixing ratio test and products in shorter forms, and the guided filter's coefficient products over three stages
+with radix-4 residual and scale products, a stepped SRAM address and an earlier first remainder. Revision 3's
+function holds cycle for cycle at every port, one clock later at the ISP stream (latency 4,169 clocks); VERSION
+stays 0x030A. Synthesis aims at 90% of the period (42,027 cells). The outline is 6.237 mm² at 55% starting
+utilization, with column C's channels widened and capped; every input port has a buffer at its pin; spare buffers
+stand within 125 um of every logic driver at placement (123.7 um on the routed layout) and each spare module has a
+leaf buffer of its own.
+
+The grade's whole sign-off passed every check but its first ``record`` (setup +0.852 ns, hold +0.060 ns, IR drop
+0.81%, power 210.2 mW, mutants 26 of 30), and its release run's verdict is in ``runs/release_1_5.rst``. The
+project's clock report, clock slew check and clock-net report fail on its clock tree: skew 0.751 ns (limit 0.6 ns),
+six tree pins at 0.411 ns at ss, and 17 clock nets with narrow met4/met5 landings; four tree variants did not close
+the skew (``runs/fast.rst``), and the three stand as pending rows.
+
+RELEASE-VERDICTS
+
 Release 1.4
 -----------
 

@@ -419,3 +419,73 @@ unless a row says otherwise; figures that depend on the SRAMs rest on their typi
      -
      -
      - release_1_4
+   * - speed grade trial: revision 3 at 10 ns
+     - 3e6a217
+     - synthesis 39,653 cells; placement, tree, global route on the derivative's floorplan
+     - -0.091
+     - -0.120
+     - +0.150
+     - 3,510
+     -
+     - 451,163 um² cells
+     - fast_trial
+   * - speed grade floorplan trials (ten runs, trial netlist)
+     - 3e6a217
+     - global route; b80 taken: 55%, column C channels 80 and 73 um, capped
+     - +0.489
+     - 0.000
+     - +0.150
+     - 64
+     -
+     - 6.194 mm² die
+     - fast_trial
+   * - speed grade netlist (eco/7_fast_rtl.patch, aim 0.9)
+     - f0e1af5
+     - synthesis 42,027 cells; placement +0.402; global route
+     - +0.890
+     - 0.000
+     - +0.150
+     - 137
+     -
+     -
+     - fast
+   * - speed grade route 1 (slack, electrical, clocks)
+     - f0e1af5
+     - detailed route; 23 register-port inputs without a buffer
+     - +0.838
+     - 0.000
+     - +0.050
+     -
+     - 0
+     -
+     - fast
+   * - speed grade route 2
+     - f7d35d6
+     - port buffers; 22 clock pins over 150 ps at tt
+     - +0.838
+     - 0.000
+     - +0.050
+     -
+     - 0
+     -
+     - fast
+   * - speed grade route 3 (release layout), whole sign-off
+     - 9971c16
+     - 29 checks passed, record without rows; own clock checks fail (skew 0.751 ns)
+     - +0.852
+     - 0.000
+     - +0.060
+     -
+     - 0
+     - 656,627 um² cells, 6.237 mm² die
+     - fast
+   * - speed grade clock tree attempts (four)
+     - 9971c16
+     - detailed route; skew 0.676 to 0.876 ns on the flow's extraction
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - fast

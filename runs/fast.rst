@@ -190,7 +190,16 @@ recorded figures. Own checks on the same layout and parasitics:
 
 .. code-block:: text
 
-OWN-LINES
+   CHECK reset_x PASS unknown=0 samples=536
+   CHECK reset_x_netlist PASS unknown=0 samples=536
+   CHECK scan_shift PASS lengths=1615,1615,1615,1615,1614,1614,1614,47
+   CHECK clock_slew FAIL worst=0.411ns at ss_100C_1v60/func:clock_level1_28/A
+   CHECK clock_nets FAIL nets=130 off_rule=17
+   CHECK aging_slack PASS wns=0.852 tns=0.000 unaged_wns=1.204 unaged_tns=0.000 hold=0.060
+   CHECK signal_layers PASS nets_on_met5=0 met5_um=0.0
+   pix_clk: 11312 sinks, insertion 2.484 to 3.234 ns, skew 0.751 ns (limits 3.50 and 0.60)   (clock report: FAIL)
+   floorplan check: PASS   (outline 1.600:1, 55.0% from the synthesized netlist, closest macros 73.4 um apart)
+   CHECK spare_reach PASS drivers=53294 largest=123.7um within95=91.7um beyond=0 limit=138.0um
 
 Margins against release 1.4's derivative with spares (route 23): setup +0.852 ns at 10 ns (+0.675 ns at 12.5 ns),
 hold at ff +0.060 ns (+0.089 ns), skew 0.751 ns (0.535 ns, over the limit), register clock-pin slew at tt 145.96 ps
