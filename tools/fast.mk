@@ -71,13 +71,13 @@ fast-synth: $(FAST_SYNTH_DIR)/$(TOP).v
 $(FAST_SYNTH_DIR)/$(TOP).v: $(KIT_DIR)/kit.json \
 		$(call stamp,tools/synth.tcl $(CONSTRAINT_FILES) $(FAST_CONSTRAINT_FILES) $(FAST_RTL_FILES)) \
 		$(FAST_DIR)/synth_aim_$(FAST_SYNTH_AIM)
+	$(call fast_synthesize,$(FAST_SYNTH_DIR),$(FAST_RTL_FILES),$(FAST_SYNTH_AIM))
 
-# The aim is part of the synthesis's input
+# The aim is part of the synthesis's input: a marker file names it, and another aim replaces the marker
 $(FAST_DIR)/synth_aim_%:
 	@mkdir -p $(@D)
 	rm -f $(FAST_DIR)/synth_aim_*
 	touch $@
-	$(call fast_synthesize,$(FAST_SYNTH_DIR),$(FAST_RTL_FILES),$(FAST_SYNTH_AIM))
 
 # The synthesized netlist of the grade against its RTL
 fast-equivalence: fast-synth
