@@ -136,6 +136,11 @@ project's clock report on the flow's own extraction of the final stage (which re
      - 0.816 ns at the ECO
      - 0 off the rule; +0.505 ns
 
+The clock-net rule: in the release layout the last widening pass's router wrote 194.2 um of 14 nets as taper,
+since it could not keep the rule away from pins there (its warning), and 17 nets keep 5.7 to 15.6 um of met4 and
+6.0 to 12.7 um of met5 below the rule's widths at those spots; the four variants, with other trees, pass the
+clock-net report.
+
 None meets 0.6 ns with its insertion within 3.5 ns; the skew, the tree slew (6 pins over 0.4 ns at ss, 0.411 ns
 worst) and the clock-net rule (17 nets with narrow met4 and met5 landings) stay open as pending rows, and the
 release goes on from the layout that has its whole sign-off. The hub variant read about 0.05 ns less skew and met
