@@ -20,13 +20,24 @@ utilization, with column C's channels widened and capped; every input port has a
 stand within 125 um of every logic driver at placement (123.7 um on the routed layout) and each spare module has a
 leaf buffer of its own.
 
-The grade's whole sign-off passed every check but its first ``record`` (setup +0.852 ns, hold +0.060 ns, IR drop
-0.81%, power 210.2 mW, mutants 26 of 30), and its release run's verdict is in ``runs/release_1_5.rst``. The
+The grade's first whole sign-off passed every check but its first ``record`` (setup +0.852 ns, hold +0.060 ns, IR
+drop 0.81%, power 210.2 mW, mutants 26 of 30), and its release run passed all 29 (SIGNOFF PASS). The
 project's clock report, clock slew check and clock-net report fail on its clock tree: skew 0.751 ns (limit 0.6 ns),
 six tree pins at 0.411 ns at ss, and 17 clock nets with narrow met4/met5 landings; four tree variants did not close
 the skew (``runs/fast.rst``), and the three stand as pending rows.
 
-RELEASE-VERDICTS
+The release run (``runs/release_1_5.rst``) rebuilt all five levels from a clean clone, releases 1.1, 1.2 and 1.4's
+two levels byte for byte, and printed with ``--release``::
+
+   SIGNOFF FAIL kiowa_rgbir (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL kiowa_rgbir_eco1 (not signed off): 28 passed; failed: mutants, goals; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF FAIL kiowa_rgbir_compact (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL kiowa_rgbir_eco2 (not signed off): 28 passed; failed: mutants, electrical; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS kiowa_rgbir_fast: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The speed grade passes the sign-off command; its three own clock-check misses stay open (``signoff/pending``). The
+four released levels keep release 1.4's verdicts: the mutant tool row at every one, ECO 1's rerouted-net goal and
+ECO 2's slew row.
 
 Release 1.4
 -----------

@@ -121,7 +121,8 @@ project's clock report on the flow's own extraction of the final stage (which re
      - 17 nets off the rule; +0.912 ns
    * - hub0
      - hubs at the middle of the leaf drivers (the latest branches lie to the north-east, far from the pin)
-     - 0.792 ns, 2.719 to 3.511 ns
+     - 0.792 ns, 2.719 to 3.511 ns; on the sign-off's parasitics (``signoff run ... --only slack,electrical,clocks
+       -D fast_dir=build/fast_hub0``) 0.707 ns, 2.594 to 3.301 ns, setup +0.684 ns, hold +0.086 ns, those checks pass
      - 0 off the rule; +0.494 ns
    * - notrim
      - no trim on the global routes (the ECO restored hundreds of trimmed drivers)
@@ -143,8 +144,9 @@ clock-net report.
 
 None meets 0.6 ns with its insertion within 3.5 ns; the skew, the tree slew (6 pins over 0.4 ns at ss, 0.411 ns
 worst) and the clock-net rule (17 nets with narrow met4 and met5 landings) stay open as pending rows, and the
-release goes on from the layout that has its whole sign-off. The hub variant read about 0.05 ns less skew and met
-the clock-net rule, but kept half the setup margin and was not taken through a whole sign-off.
+release goes on from the layout that has its whole sign-off. The hub variant read 0.044 ns less skew on the sign-off's parasitics and met the
+clock-net rule, with 0.17 ns less setup margin; it was judged on slack, electrical and clocks only, not through a
+whole sign-off, and its own clock slew check was not run.
 
 Whole sign-off of the release layout
 ------------------------------------
