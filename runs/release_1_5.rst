@@ -72,4 +72,9 @@ FAST-OWN
 Hand-off
 --------
 
-HANDOFF
+``make fast-handoff`` in the release clone (commit 67efed1) gathered the grade's set in ``build/handoff_fast``: GDS
+and LEF, Liberty and SPEF of the slow, typical and fast corners (each written in a session of its own corner, from
+constraints without the driving cells), the netlist with and without supplies, SDC of the functional and shift
+modes, the scan description and full chain order, and the grade set-up scripts, with its manifest
+(``runs/fast_handoff_manifest.txt``) and scan description (``runs/fast_scan_description.rst``). The hand-off sets of
+the four released levels were not gathered again: their layouts and views are release 1.4's, whose manifests stand.
