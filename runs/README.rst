@@ -489,3 +489,13 @@ unless a row says otherwise; figures that depend on the SRAMs rest on their typi
      - 0
      -
      - fast
+   * - release 1.5 release run (five levels, --release)
+     - f7d35d6 to 67efed1
+     - 1.1, 1.2, 1.4's two levels rebuilt byte for byte; the grade SIGNOFF PASS, own clock checks fail
+     - +0.852
+     - 0.000
+     - +0.060
+     -
+     - 0
+     -
+     - release_1_5

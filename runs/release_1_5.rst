@@ -19,7 +19,8 @@ One clean clone (no build folder, no lock folder beside it) ran ``make signoff``
    from its detailed placement on and ECO 2 on its database (10 minutes), to show that they rebuild unchanged.
 3. Pulled to commit 67efed1 (a make rule of the grade's synthesis and the keys of its pending rows):
    ``make signoff-fast SIGNOFF_FLAGS=--release SIGNOFF_CORES=6`` built the speed grade (its patched sources,
-   synthesis, layout and views) and ran its whole sign-off with its own checks (FAST-TIME).
+   synthesis, layout and views) and ran its whole sign-off with its own checks (05:30 to 06:34, 63 minutes, the sign-off itself 39 minutes; a clean clone's ``.ci/run`` ran beside it for 18
+   minutes).
 
 Rebuilt layouts
 ---------------
@@ -67,7 +68,21 @@ and ECO 2's chain check). The speed grade's own checks:
 
 .. code-block:: text
 
-FAST-OWN
+   CHECK reset_x PASS unknown=0 samples=536
+   CHECK reset_x_netlist PASS unknown=0 samples=536
+   CHECK scan_shift PASS lengths=1615,1615,1615,1615,1614,1614,1614,47
+   CHECK clock_slew FAIL worst=0.411ns at ss_100C_1v60/func:clock_level1_28/A
+   CHECK clock_nets FAIL nets=130 off_rule=17
+   CHECK aging_slack PASS wns=0.852 tns=0.000 unaged_wns=1.204 unaged_tns=0.000 hold=0.060
+   CHECK signal_layers PASS nets_on_met5=0 met5_um=0.0
+   pix_clk: 11312 sinks, insertion 2.484 to 3.234 ns, skew 0.751 ns (limits 3.50 and 0.60)
+   cfg_clk: 47 sinks, insertion 1.093 to 1.357 ns, skew 0.264 ns (limits 3.50 and 0.60)
+   clock report: FAIL
+   floorplan check: PASS
+   CHECK spare_reach PASS drivers=53294 largest=123.7um at=u_guided_filter.pixel_delay\[16\]\[12\]$_DFF_P_ within95=91.7um beyond=0 limit=138.0um
+
+The same figures as the working build's: the three clock checks fail on the grade's clock tree (pending rows
+``fast_own_checks``), every other own check passes.
 
 Hand-off
 --------
