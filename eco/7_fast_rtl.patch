@@ -373,7 +373,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
    logic [21:0] right_g;
    logic [21:0] centre_g;
    logic [21:0] left_g;
-@@ -577,13 +600,14 @@
+@@ -577,13 +600,18 @@
                   + {2'd0, slot_tail[11] ? left_ig : right_ig};
    end
  
@@ -388,12 +388,16 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
 +  logic [27:0] coefficient_part [6];
 +  logic [35:0] coefficient_half_low;
 +  logic [35:0] coefficient_half_high;
++  logic [47:0] coefficient_sum;
 +  logic [47:11] coefficient_product;
 +  logic        coefficient_round;
++
++  // The covariance takes the product's bits from 11 up, and below them only whether any is set
++  assign coefficient_sum = {12'd0, coefficient_half_low} + {coefficient_half_high, 12'd0};
  
    always_ff @(posedge clk) begin
      if (slot_strobe[6]) begin
-@@ -596,48 +620,63 @@
+@@ -596,48 +624,61 @@
        coefficient_operand <= {1'b0, window_i};
      end
  
@@ -412,9 +416,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
 +    coefficient_half_high <= {8'd0, coefficient_part[3]} + {4'd0, coefficient_part[4], 4'd0}
 +                             + {coefficient_part[5], 8'd0};
 +
-+    // The covariance takes the product's bits from 11 up, and below them only whether any is set. The high
-+    // half sum starts at bit 12, so bits 10:0 are those of the low half sum and carry nothing.
-+    coefficient_product <= {12'd0, coefficient_half_low[35:11]} + {coefficient_half_high, 1'b0};
++    coefficient_product <= coefficient_sum[47:11];
 +    coefficient_round <= coefficient_half_low[10:0] != 11'd0;
    end
  
@@ -480,7 +482,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
      den_flat <= excess_minus[32];
    end
  
-@@ -660,7 +699,7 @@
+@@ -660,7 +701,7 @@
      den_shifted = den_top >> normalize_shift;
    end
  
@@ -489,7 +491,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
      divisor <= den_shifted[15:0];
      shift_amount <= normalize_shift;
      divisor_flat <= den_flat;
-@@ -672,7 +711,7 @@
+@@ -672,7 +713,7 @@
    logic [17:0] recip_divisor3;
    logic        recip_flat;
  
@@ -498,7 +500,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
      recip_divisor <= divisor;
      recip_divisor3 <= {2'd0, divisor} + {1'b0, divisor, 1'b0};
      recip_flat <= divisor_flat;
-@@ -705,17 +744,18 @@
+@@ -705,17 +746,18 @@
    logic [11:0] quotient;
    logic [16:0] recip;
  
@@ -521,7 +523,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
        recip <= recip_flat ? 17'd0 : {1'b1, quotient, step_first[17:16], step_second[17:16]};
      end
    end
-@@ -732,9 +772,9 @@
+@@ -732,9 +774,9 @@
  
    always_comb begin
      cross_window = window_ig;
@@ -533,7 +535,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
        cross_window = window_bg;
      end
    end
-@@ -742,7 +782,7 @@
+@@ -742,7 +784,7 @@
    always_ff @(posedge clk) begin
      cov_top <= $signed({3'd0, cross_window, 6'd0}) + $signed({4'd0, cross_window, 5'd0})
                 - $signed({1'b0, coefficient_product[47:11]})
@@ -542,7 +544,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
    end
  
    always_comb begin
-@@ -757,20 +797,34 @@
+@@ -757,20 +799,34 @@
    end
  
    always_ff @(posedge clk) begin
@@ -562,7 +564,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
  
 -  // Coefficients a = clamp((cov_n * recip) >> 22), products in cycles 16..18 and clamps in 17..19
 +  // Coefficients a = clamp((cov_n * recip) >> 22), products in cycles 17..19 and clamps in 18..20
-+
+ 
 +  // One radix-4 digit times the covariance, with three times the covariance taken from a register
 +  function automatic logic signed [21:0] scale_multiple(input logic signed [19:0] single,
 +                                                        input logic signed [21:0] triple,
@@ -574,14 +576,14 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
 +      default: return triple;
 +    endcase
 +  endfunction
- 
++
 +  logic signed [19:0] scale_next;
    logic signed [19:0] scale_operand;
 +  logic signed [21:0] scale_triple;
    logic signed [29:0] scale_low;
    logic signed [28:0] scale_high;
    logic signed [37:0] scale_sum;
-@@ -783,16 +837,29 @@
+@@ -783,16 +839,29 @@
    logic signed [13:0] coefficient_blue;
    logic signed [13:0] coefficient_ir;
  
@@ -620,7 +622,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
    end
  
    always_comb begin
-@@ -808,17 +875,17 @@
+@@ -808,17 +877,17 @@
    end
  
    always_ff @(posedge clk) begin
@@ -641,7 +643,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
      .test_enable (scan_en),
      .gated_clk   (clock_coefficients)
    );
-@@ -875,14 +942,52 @@
+@@ -875,14 +944,52 @@
      .gated_clk   (clock_pixel)
    );
  
@@ -696,7 +698,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
  
    pixel_t             pixel;
    logic               product_valid;
-@@ -924,12 +1029,12 @@
+@@ -924,12 +1031,12 @@
      product_r <= pixel.r;
      product_b <= pixel.b;
      product_i <= pixel.i;
