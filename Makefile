@@ -41,7 +41,7 @@ $(ECO2_SRC)/patched.txt: $(call stamp,$(ECO_BASE_FILES) $(ECO2_PATCHES))
 
 # The 100 MHz speed grade works on copies under build/fast/src, patched by revision 3's patches and then the
 # grade's own pipeline patches, in this order
-FAST_OWN_PATCHES := $(wildcard eco/7_fast_rtl.patch eco/8_fast_bench.patch)
+FAST_OWN_PATCHES := $(wildcard eco/7_fast_rtl.patch eco/8_fast_bench.patch eco/8_fast_cases.patch)
 FAST_PATCHES := $(ECO2_PATCHES) $(FAST_OWN_PATCHES)
 include tools/fast.mk
 
@@ -119,7 +119,7 @@ formal-mutants:
 # register port cycle for cycle (tests/fast_compare)
 .PHONY: fast-compare
 fast-compare: eco2-sources
-	GRADE_PATCHES="$(FAST_OWN_PATCHES)" tests/fast_compare/run.sh
+	GRADE_PATCHES="$(filter %_rtl.patch,$(FAST_OWN_PATCHES))" tests/fast_compare/run.sh
 
 # An out-of-range write to a negatively indexed array in the bench simulator and the four-state simulator; fails
 # while the two differ

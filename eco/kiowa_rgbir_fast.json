@@ -47,14 +47,14 @@
     ],
     "inc": [],
     "data": [
-      "build/eco2/src/tests/cases"
+      "build/fast/src/tests/cases"
     ],
     "plusargs": [
       "+test=workload",
       "+test=registers",
       "+test=commit",
       "+test=edges",
-      "+test=noise",
+      "+test=noise +then=covariance_carry",
       "+test=thresholds",
       "+test=back_to_back",
       "+test=malformed",
