@@ -213,17 +213,209 @@ net. The drop is estimated above at 0.75%.
 Clock tree
 ~~~~~~~~~~
 
-The derivative's tree: six inverting levels of clkinv_16 from the pin at the southwest corner to every leaf driver,
-hubs a tenth of the way from the middle of the leaf drivers toward the pin, clock-gate copies for every eleven
-registers within 100 um and clkbuf_16 leaf buffers for up to 26 free registers within 250 um, the trim on the
-global routes, the gate split after the tree, the clock ECO after detailed routing, and the widening passes that
-draw the nets above the leaves on met4 and met5 at double width and double spacing, as the clock-net rule asks.
-Release 1.4's derivative (route 23) had an insertion of 2.630 to 3.165 ns and a skew of 0.535 ns, extracted at ss
-with aging. The grade's outline is 4% wider and 5% taller than
-the derivative's, so the trunk grows by about 100 um (about 0.05 ns of the 3.5 ns insertion). The tree does not
-depend on the period; the clock limits are the same. The grade's targets, beyond the limits: margins of at least
-20 ps on skew (0.58 ns), 5 ps on the typical-corner register clock-pin slew (0.145 ns) and 20 ps on tree-pin slew
-at ss (0.38 ns), and a clean clock-net report.
+Release 1.5 took the derivative's tree unchanged: six inverting levels of clkinv_16 from the pin at the southwest
+corner to every leaf driver (root, trunk repeater, a bank of two, twelve hubs near the middle of the leaf drivers,
+then two levels grouped by load), clock-gate copies for every eleven registers within 100 um, clkbuf_16 leaf buffers
+for up to 26 free registers within 250 um, the trim on the global routes, the gate split after the tree, the clock
+ECO after detailed routing, and the widening passes that draw the nets above the leaves on met4 and met5 at double
+width and double spacing, as the clock-net rule asks. Its statement that the tree does not depend on the period did
+not hold: on the grade's outline and netlist that tree gave 0.751 ns of skew (limit 0.6 ns).
+
+The grade's targets, beyond the limits: skew at most 0.58 ns (20 ps of margin) within the 3.5 ns insertion, tree-pin
+slew at most 0.38 ns at ss (20 ps), the typical-corner register clock-pin slew at most 0.145 ns (5 ps), and no clock
+net above the leaves off the clock-net rule.
+
+Where the skew arose. Every pix_clk sink's late arrival at ss, split into its stages (``scripts/clock_stages.tcl``
+writes one row per sink, ``scripts/clock_stages.py`` sums them up; a stage counts its input net and its own cell), on
+release 1.5's layout (route 3) with the sign-off's slow-corner parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - Stage
+     - Delay, ns
+     - Spread, ns
+     - Share of variance
+     - Latest less earliest sink, ns
+     - Drivers at the ends
+   * - pin to root, trunk
+     - 0.526, 0.357
+     - 0
+     - 0
+     - 0
+     - one of each
+   * - bank
+     - 0.402 to 0.435
+     - 0.034
+     - -0.01
+     - 0.000
+     - clock_level4_1 / _0
+   * - hub
+     - 0.328 to 0.431
+     - 0.104
+     - 0.06
+     - 0.059
+     - clock_level3_3 / _8
+   * - level 2
+     - 0.265 to 0.502
+     - 0.237
+     - 0.40
+     - 0.237
+     - clock_level2_6 / _20
+   * - level 1
+     - 0.224 to 0.483
+     - 0.259
+     - 0.36
+     - 0.215
+     - clock_level1_33 / _29
+   * - leaf driver
+     - 0.269 to 0.585
+     - 0.316
+     - 0.19
+     - 0.239
+     - a leaf buffer / a matrix-store gate copy
+   * - leaf net
+     - 0.000 to 0.016
+     - 0.016
+     - 0.00
+     - -0.001
+     -
+
+The share of variance of a stage is its covariance with the arrival over the arrival's variance (the shares sum
+to 1); the last column splits the latest sink's arrival less the earliest's (0.750 ns) by stage. Level 2 and level 1
+made three quarters of the spread: grouped by halving until a group fell within the load limit, their drivers
+carried 0.103 to 0.323 pF and 0.110 to 0.295 pF (the tree stage's estimates), so their stages took from 0.265 to
+0.502 ns and from 0.224 to 0.483 ns. After the tree, 102 gate copies split in two and 40 spare leaf buffers joined
+level-1 nets, load that no level had counted. The earliest sinks were line-buffer SRAM clock pins on lightly loaded
+level-1 and level-2 nets; the latest, registers behind a matrix-store gate copy after stages of 0.50 and 0.46 ns.
+Hubs, with one to three level-2 drivers each, were the third source.
+
+The tree now:
+
+- Gate copies take at most 7 registers within 70 um as the tree stage makes them (the derivative's later split,
+  done before the levels are grouped), and each spare module's leaf buffer stands beside the nearest leaf driver
+  and joins the leaf drivers before the grouping (``flow/fast/spare_leaves.tcl``), so that every leaf driver is
+  counted.
+- Levels 1 and 2 cut their inputs into the fewest groups of equal estimated load within 0.30 pF (level kind
+  ``even``: halving across the longer side at the cut where both sides carry the same load for each of their
+  groups), level 2 into a multiple of twelve (24 drivers).
+- The hubs take runs of level-2 drivers by angle around the hub point with their loads as even as the runs allow
+  (one to three drivers a hub), as before; a hub then moves out toward its run until it carries at most 0.25 pF by
+  the estimates (0.30 pF before), and a run whose hub meets that nowhere on the way is cut in two runs with a hub
+  each: 13 hubs of 0.220 to 0.250 pF. The limit leaves the estimates' error (below) under the 0.33 pF at which a
+  clkinv_16 reaches the 0.4 ns limit.
+- The bank has four inverters of equal load from the hub point (level kind ``balanced``) in place of two; six put
+  0.372 pF on the trunk repeater.
+- The configuration clock's root inverter moves beside its pin on the north edge (``flow/fast/cfg_root.tcl``;
+  52.7 um from it, 207.7 um where the tree builder put it), since that wire gave its input 0.396 ns of slew at ss.
+- The trim on the global routes and the clock ECO after detailed routing stay, with the grade's slew limits for
+  weakened drivers above the leaves: 0.30 ns on the global routes and 0.32 ns on the routed wires (0.34 and 0.36 ns
+  on the derivative).
+- A register alone on a leaf buffer takes the derivative's delay cells for a lone SRAM clock pin, to the ECO's
+  skew goal.
+- In the clock-layer stage, a gate pin that breaks the antenna ratio again after a diode gets back the next
+  stronger cell of the trim's steps: the open tool's check gave no diode credit on via4 (a weakened gate copy,
+  sdlclkp_2 with 0.318 um2 of CLK gate, stayed at 6.04 against 6.00 with one to five diodes), and the larger gate
+  lowers every ratio of the pin. The finishing stage routes again with its met5 and antenna checks.
+- Delay matching after detailed routing (``flow/fast/clock_pad.tcl``, a clock buffer in front of an early level-1
+  driver, chosen on the clock ECO's extraction with a guard to the latest sink, an input-slew limit and a hold guard
+  at the fast corner) was tried and is off: its smallest step is about 0.35 ns, it chooses on the timer's estimates
+  of the wires that its buffers cut, and with the hub limit and cut runs no branch needs it.
+
+Levels at the estimates' limits: the tree stage's loads are estimates (0.18 fF a micron of the rectilinear spanning
+tree and 1.8 fF a pin), which on the routed trees read the tree nets' wire capacitance with a relative error of 16%
+(standard deviation over the 126 nets above the leaves of one route, against the sign-off's extraction); no fit on
+length, pin count and extent did better than 15%, since the error is the routes' own detours. The limits at the hub
+level and the cut runs keep each level's real load clear of the slew limit rather than equal to the estimate.
+
+Skew budget, as an allowance for the latest sink's arrival less the earliest's split by stage, on the sign-off's
+parasitics at ss, against release 1.5 and the final layout (run record Speed grade clock closure):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Stage
+     - Allowance, ns
+     - Release 1.5, ns
+     - Final layout, ns
+   * - pin to root, trunk
+     - 0.00
+     - 0.000
+     - 0.000
+   * - bank
+     - 0.07
+     - 0.000
+     - 0.067
+   * - hub
+     - 0.08
+     - 0.059
+     - 0.016
+   * - level 2
+     - 0.10
+     - 0.237
+     - 0.053
+   * - level 1
+     - 0.10
+     - 0.215
+     - 0.090
+   * - leaf driver
+     - 0.22
+     - 0.239
+     - 0.210
+   * - leaf net
+     - 0.01
+     - 0.000
+     - 0.001
+   * - total
+     - 0.58
+     - 0.750
+     - 0.437
+
+Nothing bounds a stage's share by construction: the allowance is the target that the construction aims at, and
+the split of each candidate against it names the stage to mend. Insertion, from the stages' upper delays on the final
+layout: pin to root 0.56 ns, trunk 0.44 ns, bank 0.47 ns, hub 0.40 ns, level 2 0.39 ns, level 1 0.38 ns, leaf driver
+0.52 ns and leaf net 0.02 ns: 3.18 ns against the measured latest sink at 3.102 ns, within 3.5 ns.
+
+Which extraction judges a candidate. Five layouts measured with the global route's estimate, the flow's own
+extraction of the final DEF (the kit's rules, as the clock ECO uses them) and the sign-off's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - pix_clk skew, ns
+     - global route
+     - flow's extraction
+     - sign-off's
+   * - release 1.5 (route 3)
+     - 0.660
+     - 0.843
+     - 0.751
+   * - even loads (t8)
+     - 0.463
+     - 0.638
+     - 0.628
+   * - even loads with delay matching (p2)
+     - 0.463
+     - 0.590
+     - 0.572
+   * - hub limit 0.25 pF, bank of four, no delay matching (p7)
+     - 0.460
+     - 0.482
+     - 0.465
+   * - final: heavy runs cut (p9)
+     - 0.369
+     - 0.415
+     - 0.437
+
+The global route's estimate reads 0.068 to 0.165 ns below the sign-off's, since it prices the long met4 and met5
+nets above the leaves poorly; the flow's extraction of the routed wires reads from 0.022 ns below to 0.092 ns above.
+The global route therefore only screens (a candidate goes to detailed routing with its global-route skew well within
+0.58 ns); candidates are judged on the routed layout with the sign-off's parasitics (``signoff run ... --only
+clocks,electrical,slack -D fast_dir=build/FOLDER`` and the project's clock report and clock slew check on its
+parasitics).
 
 Spares
 ------

@@ -132,6 +132,63 @@ proc split_sectors {entries count point} {
   return [cut_runs $ordered $high $point]
 }
 
+# Exactly this many groups driven from one point, the entries dealt out from the farthest to the nearest, each to
+# the group with the least load so far among those with room, so that every group's star of wires from the point
+# is about as long as the others'
+proc split_paired {entries count point} {
+  lassign $point center_x center_y
+  set far [lsort -real -decreasing -index 0 [lmap entry $entries {
+    list [expr {abs([lindex $entry 1] - $center_x) + abs([lindex $entry 2] - $center_y)}] $entry}]]
+  set room [expr {int(ceil(double([llength $entries]) / $count))}]
+  set groups [lrepeat $count {}]
+  set loads [lrepeat $count 0.0]
+  foreach item $far {
+    lassign $item distance entry
+    set best -1
+    for {set index 0} {$index < $count} {incr index} {
+      if {[llength [lindex $groups $index]] < $room && ($best < 0 || [lindex $loads $index] < [lindex $loads $best])} {
+        set best $index
+      }
+    }
+    lset groups $best [concat [lindex $groups $best] [list $entry]]
+    lset loads $best [expr {[lindex $loads $best] + [lindex $entry 3] + $::clock_via_cap
+      + $::clock_wire_cap * $distance}]
+  }
+  return [lmap group $groups {expr {[llength $group] > 0 ? $group : [continue]}}]
+}
+
+# Exactly this many runs by angle around a point, each of as many entries as the others (one more for the first
+# few where they do not divide), for entries of about equal load
+proc split_sectors_even {entries count point} {
+  set runs [split_sectors $entries 1 $point]
+  set ordered [lindex $runs 0]
+  set size [llength $ordered]
+  set groups {}
+  set start 0
+  for {set index 0} {$index < $count} {incr index} {
+    set length [expr {$size / $count + ($index < $size % $count ? 1 : 0)}]
+    lappend groups [lrange $ordered $start [expr {$start + $length - 1}]]
+    incr start $length
+  }
+  return [lmap group $groups {expr {[llength $group] > 0 ? $group : [continue]}}]
+}
+
+# A run whose hub cannot bring its load within the hub limit anywhere on the way to the run's middle is cut in two
+# runs of its own, each with its hub (a level's settings ask for it with clock_hub_split)
+proc split_heavy_sectors {groups point} {
+  set result {}
+  foreach group $groups {
+    if {[llength $group] > 1 && [group_load $group [hub_place $group $point]] > $::clock_hub_load} {
+      set half [expr {[llength $group] / 2}]
+      lappend result [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]
+      puts "clock tree: a run of [llength $group] over the hub limit cut in two"
+    } else {
+      lappend result $group
+    }
+  }
+  return $result
+}
+
 proc cut_runs {ordered limit point} {
   set groups {}
   set current {}
@@ -179,6 +236,64 @@ proc split_count {entries count} {
   set cut [expr {round([llength $sorted] * double($first) / $count)}]
   return [concat [split_count [lrange $sorted 0 [expr {$cut - 1}]] $first] \
     [split_count [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+# Exactly this many groups of about equal load, halved across the longer side with the cut where both sides carry
+# the same load for each of their groups (the load of a side counts its spanning tree from its middle, or from a
+# given point where the drivers stand together)
+proc split_even {entries count {point {}}} {
+  if {$count <= 1 || [llength $entries] <= $count} {
+    return [expr {$count <= 1 ? [list $entries] : [lmap entry $entries {list $entry}]}]
+  }
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width > $height ? 1 : 2}] $entries]
+  set first [expr {$count / 2}]
+  set second [expr {$count - $first}]
+  set low $first
+  set high [expr {[llength $sorted] - $second}]
+  while {$low < $high} {
+    set cut [expr {($low + $high) / 2}]
+    set left [expr {[group_load [lrange $sorted 0 [expr {$cut - 1}]] $point] / $first}]
+    set right [expr {[group_load [lrange $sorted $cut end] $point] / $second}]
+    if {$left < $right} {
+      set low [expr {$cut + 1}]
+    } else {
+      set high $cut
+    }
+  }
+  # The cut just below may balance better
+  set best $low
+  set best_gap 1e18
+  foreach cut [list [expr {$low - 1}] $low] {
+    if {$cut < $first || $cut > [llength $sorted] - $second} {
+      continue
+    }
+    set gap [expr {abs([group_load [lrange $sorted 0 [expr {$cut - 1}]] $point] / $first
+      - [group_load [lrange $sorted $cut end] $point] / $second)}]
+    if {$gap < $best_gap} {
+      set best $cut
+      set best_gap $gap
+    }
+  }
+  return [concat [split_even [lrange $sorted 0 [expr {$best - 1}]] $first $point] \
+    [split_even [lrange $sorted $best end] $second $point]]
+}
+
+# The fewest groups of about equal load, a multiple of a given number, whose loads are all within the limit
+proc split_even_limit {entries limit {multiple 1}} {
+  set count [expr {max(1, int(ceil([group_load $entries] / $limit)))}]
+  set count [expr {$multiple * int(ceil(double($count) / $multiple))}]
+  while {1} {
+    set groups [split_even $entries $count]
+    set worst [tcl::mathfunc::max {*}[lmap group $groups {group_load $group}]]
+    if {$worst <= $limit || $count + $multiple > [llength $entries]} {
+      return $groups
+    }
+    incr count $multiple
+  }
 }
 
 # One driver for each group of entries {input_pin x y load}, at the group's middle, at a given point or at
@@ -287,6 +402,11 @@ foreach iterm [$clock_net getITerms] {
 set leaf_buffers [drive_groups [split_group $free_sinks $clock_leaf_fanout $clock_leaf_span] $clock_leaf_cell clock_leaf]
 puts "leaf buffers: [llength $leaf_buffers] for [llength $free_sinks] sinks"
 
+# A level's settings may add leaf drivers here, before the levels above the leaves are grouped
+if {[info exists clock_leaf_hook] && $clock_leaf_hook ne ""} {
+  source $clock_leaf_hook
+}
+
 # Every leaf driver of pix_clk, gate or buffer
 set leaf_drivers $leaf_buffers
 foreach name $gates {
@@ -312,12 +432,31 @@ foreach {kind value} $clock_tree_levels {
       set groups [split_load $entries $value]
       set point {}
     }
+    even {
+      set groups [split_even_limit $entries {*}$value]
+      set point {}
+    }
     sectors {
       set groups [split_sectors $entries $value [list $hub_x $hub_y]]
+      if {[info exists clock_hub_split] && $clock_hub_split} {
+        set groups [split_heavy_sectors $groups [list $hub_x $hub_y]]
+      }
       set point [lmap group $groups {hub_place $group [list $hub_x $hub_y]}]
     }
     bank {
       set groups [split_count $entries $value]
+      set point [list $hub_x $hub_y]
+    }
+    sectors_even {
+      set groups [split_sectors_even $entries $value [list $hub_x $hub_y]]
+      set point [lmap group $groups {hub_place $group [list $hub_x $hub_y]}]
+    }
+    paired {
+      set groups [split_paired $entries $value [list $hub_x $hub_y]]
+      set point [list $hub_x $hub_y]
+    }
+    balanced {
+      set groups [split_even $entries $value [list $hub_x $hub_y]]
       set point [list $hub_x $hub_y]
     }
   }

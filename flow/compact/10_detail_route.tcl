@@ -137,6 +137,20 @@ foreach inst [$block getInsts] {
 }
 set sram_leaves [lsort -unique $sram_leaves]
 
+# Leaf drivers that the lone-pin step below may slow: those of SRAM clock pins, and where a level's settings set
+# clock_lone_registers, leaf buffers of a single register too
+set lone_leaves $sram_leaves
+if {[info exists clock_lone_registers] && $clock_lone_registers} {
+  foreach inst [$block getInsts] {
+    if {[string match clock_leaf_* [$inst getName]] && [set output [$inst findITerm X]] ne "NULL"
+        && [$output getNet] ne "NULL"
+        && [llength [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 1} {
+      lappend lone_leaves [$inst getName]
+    }
+  }
+  set lone_leaves [lsort -unique $lone_leaves]
+}
+
 # Weakened drivers above the leaves whose slew on the drawn wires passes the limit get their cells back first;
 # the arrivals that the rounds below balance are then read on the wires as routed, on which the skew goals were set
 set restored {}
@@ -267,7 +281,7 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
 # the first cell of clock_sram_delay_cells that brings it to the goal with its slew within the leaf limit
 set found [arrivals]
 set latest [tcl::mathfunc::max {*}[lmap entry $found {lindex $entry 1}]]
-foreach name $sram_leaves {
+foreach name $lone_leaves {
   set inst [$block findInst $name]
   set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
   set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -346,6 +360,11 @@ if {[llength $restored] > 0} {
   route_and_mend 10_clock_eco
   check_placement -verbose
   mend_antennas 10_clock_eco
+}
+
+# A level's settings may add a delay-matching step on the routed tree here (clock_pad_hook)
+if {[info exists clock_pad_hook] && $clock_pad_hook ne ""} {
+  source $clock_pad_hook
 }
 
 global_connect
