@@ -694,3 +694,121 @@ column); F6, hold at ff +0.060 ns in both modes; F7, IR drop 0.81% (estimate); F
 logic driver is 123.7 um from a spare buffer (limit 138 um); F10, the grade's global route missed 137 tracks with no
 edge short of tracks, and detailed routing ended without violations; F11, the grade's skew is 0.751 ns, over the
 limit (open, four tree variants tried, ``signoff/pending``).
+
+Speed grade clock tree
+----------------------
+
+The grade's clock architecture changed after release 1.5 (its plan, section Clock tree). The change was reviewed
+by a reader who had no part in it, from the plan, the tree, trim, clock ECO, delay-matching, lone-register and
+clock-layer scripts, and the stage decompositions, checks and sign-off figures of the candidate layouts (p2 above
+all: even level loads with delay matching). F12 to F24 are that review's findings, with the fix taken and the
+covering run; the results are those of the grade's run record for its clock (Speed grade clock closure) and of the
+whole sign-off of its final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F12
+     - Two tree pins of p2 over the 0.4 ns slew limit at ss on the sign-off's parasitics (clock_level2_0/A
+       0.418 ns, clock_level3_3/Y 0.405 ns): a hub with one far level-2 driver at an estimated 0.30 pF, which the
+       estimates' 16% error puts over the 0.33 pF a clkinv_16 can drive; the hub placement returns its last place
+       without a word when no place meets the limit, and the trunk's 0.33 pF is not checked.
+     - high
+     - A hub moves out until it carries at most 0.25 pF by the estimates; a run whose hub meets that nowhere is cut
+       in two runs with a hub each (13 hubs, 0.220 to 0.250 pF); the bank has four inverters (six put 0.372 pF on
+       the trunk repeater); the configuration clock's root inverter moves beside its pin (its input had 0.396 ns,
+       207.7 um from the pin).
+     - The project's clock slew check at every corner and mode on the final layout's sign-off parasitics; the
+       sign-off's clocks and electrical checks.
+   * - F13
+     - Hold at ff after delay matching: +0.047 ns, five scan-shift paths capturing behind the buffer before
+       clock_level1_3, with no hold repair after detailed routing; a slower cell from the list would miss.
+     - high
+     - The delay-matching step gives up a buffer whose branch has an endpoint within 0.08 ns of a hold miss at the
+       fast corner; the final tree needs no buffer, and the step is off in the grade's settings.
+     - Sign-off ``slack``: hold at ff in both modes on the final layout.
+   * - F14
+     - The delay-matching step chose cells on the extraction from before the buffers (1,736 warnings of pins and
+       nodes missing from the level-2 nets), and round 2 took back buffers that round 1 had chosen; the step ends
+       with a print, over the target, and nothing fails.
+     - high
+     - Taken as a limit of the step: the extraction refuses a layout whose level-2 wire still ends on the pin that a
+       buffer took over, so the timer estimates the cut wires; on candidate p4 the routed result read 0.655 ns
+       against 0.544 ns before the buffers. The step is off in the final settings and recorded as an attempt.
+     - The step's before-and-after lines on p2, p3 and p4 (Speed grade clock closure).
+   * - F15
+     - The smallest delay-matching step is about 0.35 ns (only clkbuf_4 was chosen), so sinks 0.58 to 0.625 ns
+       early cannot be corrected; the goal's premise (0.09 ns between the flow's extraction and the sign-off's) held
+       on release 1.5 only (0.010 and 0.018 ns on the grade's candidates).
+     - medium
+     - As F14: the final closes skew at the levels (hub load and cut runs) without delay matching; the extraction
+       offsets are given per layout in the plan.
+     - The final layout's clock report on the sign-off's parasitics.
+   * - F16
+     - The skew budget is one pair's split by stage, not a bound on each stage; the global route's skew read below
+       the sign-off's on every layout, so a gate of 0.58 ns there passes layouts that sign off near 0.745 ns.
+     - medium
+     - The plan states the budget as an allowance for the latest-less-earliest split by stage, gives the final
+       layout's split against it, and uses the global route only to screen; candidates are judged on the routed
+       layout with the sign-off's parasitics.
+     - The stage decomposition of the final layout on the sign-off's parasitics (``scripts/clock_stages.tcl``).
+   * - F17
+     - The plan said every hub drives two level-2 drivers and the bank has equal loads; the code built hubs of one
+       to three and bank inverters of two to four.
+     - medium
+     - The plan describes what the code builds: runs by load (one to three level-2 drivers a hub), heavy runs cut,
+       and the bank's four inverters balanced by load.
+     - The tree stage's log of the final layout (drivers and estimated loads by level).
+   * - F18
+     - The lone-register step and the settings of the moment had never run, and were not committed.
+     - medium
+     - Committed; the final layout is built from the committed files in the working build and again in a clean
+       clone for the release, and its whole sign-off and own checks run on it.
+     - The working build's whole sign-off and the release run (``--release``) of the grade.
+   * - F19
+     - The antenna fallback in the clock-layer stage: its premise (a diode does not count on via4) against the
+       kit's diffusion ratio for via4; it gave back the strongest cell (clkbuf_4 to clkbuf_16) rather than the one
+       the trim replaced; the wider cell's nets are rerouted with no met5 check; nothing measures skew afterwards;
+       never exercised.
+     - medium
+     - The premise stands as measured: on candidate p1 the open-tool report gave via4 "Required ratio 6.00
+       (VIOLATED)" at 6.04 with one to five diodes, while met5's side-area limit took the diode (4,756); the
+       fallback now gives back one step of the trim (sdlclkp_2 to sdlclkp_4, clkbuf_4 to clkbuf_8); the finishing
+       stage routes again with the met5 and antenna checks; the final clock report measures the result.
+     - Candidate p1's clock-layer stage rerun with the fallback (0 violations at the fourth try), p4's (clock_leaf_43
+       to clkbuf_8, 0 violations); the final layout's clock report, signal-layer check and the sign-off's antenna
+       check.
+   * - F20
+     - Delay-matching buffers legalized two rows from their driver, with narrow stretches at the pins; the
+       clock-net report not run on p2.
+     - medium
+     - The clock-net report runs on every routed candidate; the final layout has no delay-matching buffer.
+     - The clock-net report: p2 0 of 130 nets off the rule; the final layout's.
+   * - F21
+     - The delay-matching script was not a make prerequisite of the routing stage.
+     - low
+     - The grade's stage stamps take it, and the configuration root script with the tree stage.
+     - ``make -n`` after a change of either rebuilds the stage.
+   * - F22
+     - The tree's level walk orders nets by object handle, which may follow memory addresses.
+     - low
+     - None in the code; the byte-for-byte rebuild in a clean clone is the test.
+     - The release run's rebuild of the grade against the working build (DEF md5 and GDS digest).
+   * - F23
+     - Insertion on the flow's extraction came within 37 ps of 3.5 ns on p2.
+     - low
+     - The sign-off's parasitics judge insertion; the plan and record give both figures.
+     - The final clock report on both extractions.
+   * - F24
+     - Spare modules' leaf buffers stand up to 423.5 um from their flops, a wire that no level's estimate counts.
+     - low
+     - None: the leaf stays beside the nearest leaf driver (a leaf at the module lengthened level-1 nets by up to
+       438 um and broke antennas in the grade's first form); the typical-corner clock-pin slew covers the spare
+       flops.
+     - The sign-off's register clock-pin slew at tt and the clock report's spare-flop stages on the final layout.
