@@ -455,13 +455,15 @@ passes through a multiplexer of the change that the scan enable holds transparen
 (``runs/eco2_handoff_manifest.txt``), which records the LEF's comparison with the derivative's and the list of GDS
 layers that differ (``runs/eco2_gds_layers.txt``).
 
-The 100 MHz speed grade (release 1.5)
--------------------------------------
+The 100 MHz speed grade (releases 1.5 and 1.6)
+---------------------------------------------
 
 Release 1.5 adds the speed grade, level ``kiowa_rgbir_fast``: revision 3 with pipeline changes, laid out on its
 own outline at a ``pix_clk`` of 10 ns for a 75 frames/s driver-monitoring mode (1280x960 on the same 1,376-clock
-line, 969 lines a frame). The speed grade plan gives the design, and the design review rows F1 to F11 its review.
-The figures below come from the grade's final layout and its whole sign-off (``runs/fast.rst``, the whole sign-off of build/fast on the stages of commit 9971c16).
+line, 969 lines a frame). The speed grade plan gives the design, and the design review rows F1 to F24 its review.
+Release 1.6 rebuilds the grade's clock tree (the plan's section Clock tree) on the same netlist, outline and pins.
+The figures below come from release 1.6's layout and its whole sign-off (the working build's run on the stages of
+commit 5fd528c; run record Speed grade clock closure), which the release run rebuilt.
 
 What an integrator changes from the 80 MHz block:
 
@@ -479,18 +481,19 @@ What an integrator changes from the 80 MHz block:
   cannot tell the grade from revision 3 by VERSION; the grade is a layout of revision 3's function.
 - The port budgets stay in ns: 5.6 ns of input delay on the sensor stream (4.4 ns left in the block at 10 ns),
   5.0 ns of output delay on the ISP stream, 20 ns each way on the register port, all against the mean
-  ``pix_clk`` (or ``cfg_clk``) arrival at the block's registers. The mean ``pix_clk`` arrival is 2.727 ns at ss,
-  1.558 ns at tt and 1.081 ns at ff (``cfg_clk``: 1.143, 0.664 and 0.453 ns); the receiver's launching clock is
-  balanced against these. The ``pix_clk`` insertion is 2.484 to 3.234 ns at ss with aging (limit 3.5 ns), and the
-  skew 0.751 ns, over the specification's 0.6 ns (an open row): an integrator who budgets the block's clock
-  uncertainty should take the grade's skew as measured.
+  ``pix_clk`` (or ``cfg_clk``) arrival at the block's registers. The mean ``pix_clk`` arrival is 2.770 ns at ss,
+  1.586 ns at tt and 1.102 ns at ff (``cfg_clk``: 1.050, 0.607 and 0.423 ns); the receiver's launching clock is
+  balanced against these. Release 1.5's were 2.727, 1.558 and 1.081 ns (``cfg_clk`` 1.143, 0.664 and 0.453 ns): a
+  top balanced to release 1.5 moves its launching clock by 43, 28 and 21 ps (``cfg_clk`` by -93, -57 and -30 ps).
+  The ``pix_clk`` insertion is 2.665 to 3.102 ns at ss with aging (limit 3.5 ns; 2.484 to 3.234 ns in release 1.5)
+  and the skew 0.437 ns (limit 0.6 ns), by the project's clock report on the sign-off's parasitics.
 - Timing views: the grade's own Liberty and SPEF of each corner, netlists and SDC by mode (``make fast-handoff``,
   ``build/handoff_fast``, manifest ``runs/fast_handoff_manifest.txt``). The grade's SDC files stand in
   ``constraints/fast``: the pix_clk period and the two bounds of one pix_clk period (register port crossing,
   reset release) at 10 ns.
-- Power and supply: 210.2 mW on the bench's workload (127.9 mW of it in the SRAMs at 10 mW each, 26.3 mW in the
+- Power and supply: 209.5 mW on the bench's workload (127.9 mW of it in the SRAMs at 10 mW each, 25.7 mW in the
   clock tree; estimates, the SRAMs having no characterized power), against 160.8 mW for the 80 MHz derivative, so
-  the top's grid carries about 30% more current at this block. The block's own static drop is 0.81% (14.6 mV) per
+  the top's grid carries about 30% more current at this block. The block's own static drop is 0.77% (13.8 mV) per
   rail, leaving the top the rest of the 2% budget.
 - Scan: eight chains as before, the seven ``pix_clk`` chains of 1,614 or 1,615 flops (11,142 scan flops and the 160
   spare flops) and the ``cfg_clk`` chain of 47; the grade's scan description gives the order.

@@ -48,3 +48,28 @@ the draw reaches 26 of 30.
 
 Not checked: the mutated netlist of survivor 12 itself in the four-state simulator, since the netlist writes the
 negative indices as unsigned constants that it drops even without the mutant; the RTL copy stands in for it.
+
+Speed grade
+-----------
+
+The grade's draw (``make fast-bench``: bench at 10 ns, mutants and coverage) on release 1.5's RTL patch left 8, 11,
+12 and 31 and control 92, and passed (26 of 30). For release 1.6 the guided filter's coefficient product register
+went back to its first form, the 48-bit sum of the two half sums with bits 47:11 taken (the other form had been
+chosen to leave one mutant fewer, which the project's rule does not allow); the synthesized netlist is the same
+file either way (md5 6c903937). The draw on the restored form then left a new survivor:
+
+- 15: bit 8 of the sum's constant pad set, ``{coefficient_half_high, 12'h100}``, so that the sum is 256 higher while
+  the round flag keeps its own bits; the covariance comes out one lower wherever the product's low 11 bits are 1792
+  or more. An output can differ: in a scratch copy of the model with the same change, every existing case came out
+  byte for byte the same (no case reached the carry), and 2 of 300 random and near-flat frames differed by one
+  beat each. A directed case, ``covariance_carry`` (the grade's own case and bench patches: a guide alternating by
+  700 codes inside each 2x4 block over small block offsets, epsilon 16, one mixing matrix in every slot), moves a_R
+  from 442 to 441 in frame 0 at pair 51, so that the Bayer sample at row 16, column 207 reads 5558d6 for 5558d5.
+  The unmutated grade passes it; the RTL with the mutant's change made by hand fails it with 30 beats (19 and 11 in
+  frames 19 and 20). The design check allows twelve runs, so the noise run takes the new case after a second
+  power-on reset (``+test=noise +then=covariance_carry``); the noise part runs as before.
+
+With the new case the draw catches 15: 27 of 30 (2 more proved equivalent), control 19 of 20; coverage 100% of lines
+(1,068) and branches (398); ``make fast-compare`` still passes six seeds. Survivors 8, 11 and 12 are the same changes as
+the released levels' survivors of those numbers (rows above). The draw takes its points from the RTL, so the
+restored form drew a set that differs from release 1.5's: survivor 31 of that draw was not looked into again.

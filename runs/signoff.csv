@@ -74,13 +74,13 @@ kiowa_rgbir_fast,bench_stream_start_ns,33230
 kiowa_rgbir_fast,cell_area_um2,656627
 kiowa_rgbir_fast,core_area_um2,6.03552e+06
 kiowa_rgbir_fast,die_area_um2,6.23723e+06
-kiowa_rgbir_fast,excepted_endpoints,16174
+kiowa_rgbir_fast,excepted_endpoints,17066
 kiowa_rgbir_fast,exceptions,10
-kiowa_rgbir_fast,hold_slack_ns,0.060409
+kiowa_rgbir_fast,hold_slack_ns,0.104565
 kiowa_rgbir_fast,max_delays_ns,10
 kiowa_rgbir_fast,period_ns,10
 kiowa_rgbir_fast,power_mw,210.199
-kiowa_rgbir_fast,setup_slack_ns,0.852342
+kiowa_rgbir_fast,setup_slack_ns,0.642935
 kiowa_rgbir_fast,synth_cells,42017
 kiowa_rgbir_fast,timed_endpoints,55624
 kiowa_rgbir_fast,wire_length_um,3.1093e+06
