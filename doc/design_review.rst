@@ -812,3 +812,19 @@ whole sign-off of its final layout.
        438 um and broke antennas in the grade's first form); the typical-corner clock-pin slew covers the spare
        flops.
      - The sign-off's register clock-pin slew at tt and the clock report's spare-flop stages on the final layout.
+
+Results of the covering runs (the run record Speed grade clock closure, and the whole sign-off of build/fast on the
+stages of commit 5fd528c with the project's own checks): F12, the clock slew check's worst pin is 0.373 ns at
+clock_level4_0/A at ss (0.236 ns at tt, 0.177 ns at ff, none over 0.4 ns), the sign-off's clocks and electrical
+checks pass, and the configuration clock's root stands 52.7 um from its pin; F13, hold at ff +0.105 ns in both
+modes, with no delay-matching buffer; F14 and F15, the step's results on p1 to p4 are in the record, and it is off;
+F16, the final split by stage is bank 0.067, hub 0.016, level 2 0.053, level 1 0.090, leaf driver 0.210 and leaf
+net 0.001 ns (0.437 ns), within each allowance; F17, the tree stage's log gives 78 level-1 drivers at 0.257 to
+0.299 pF, 24 level-2 drivers at 0.170 to 0.262 pF, 13 hubs at 0.220 to 0.250 pF and four bank inverters at 0.232 to
+0.260 pF; F18, the whole sign-off passed 29 checks (record then renewed) and every own check passed; F19, the
+final layout's clock-layer stage gave three weakened leaf drivers one step back (clock_leaf_43 to clkbuf_8, two gate
+copies to sdlclkp_4) and ended with 0 violations at its fourth and last try, which leaves no try in hand; the
+signal-layer check finds no signal net on met5 and the sign-off's antenna check passes; F20, 0 of 127 clock nets off the rule; F21, the stamps are in the grade's make
+include; F22, the release run's rebuild of the grade (release 1.6 record); F23, insertion 2.665 to 3.102 ns on the
+sign-off's parasitics, 2.885 to 3.300 ns on the flow's extraction; F24, the register clock-pin slew at tt is 135.1 ps
+worst (the sign-off), the spare flops included.

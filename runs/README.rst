@@ -499,3 +499,53 @@ unless a row says otherwise; figures that depend on the SRAMs rest on their typi
      - 0
      -
      - release_1_5
+   * - speed grade clock decomposition of release 1.5's layout
+     - ec108a7
+     - stage split of every sink's arrival on the sign-off's parasitics; levels 1 and 2 carry 76% of the variance
+     -
+     -
+     -
+     -
+     -
+     -
+     - fast_clock
+   * - speed grade clock attempts, kind 1: even level loads (t1 to t12)
+     - bf08790 to 5fd528c (working tree)
+     - tree and global route; t4 and t8 routed: t8 skew 0.628 ns on the sign-off's parasitics
+     - +0.641 (t8)
+     - 0.000
+     - +0.097 (t8)
+     -
+     - 0
+     -
+     - fast_clock
+   * - speed grade clock attempts, kind 2: delay matching after routing (p1 to p4)
+     - bf08790 to 5fd528c (working tree)
+     - routed; p2 skew 0.572 ns but 0.418 ns tree slew, p3 0.512 ns; step off
+     - +0.687 (p3)
+     - 0.000
+     - +0.042 (p3)
+     -
+     - 0
+     -
+     - fast_clock
+   * - speed grade clock attempts, kind 3: hub load limit, cut runs (p7 to p9)
+     - bf08790 to 5fd528c (working tree)
+     - routed; p9 skew 0.437 ns, tree slew 0.373 ns, 0 clock nets off the rule (taken)
+     - +0.643 (p9)
+     - 0.000
+     - +0.105 (p9)
+     -
+     - 0
+     -
+     - fast_clock
+   * - speed grade release 1.6 layout, whole sign-off
+     - 5fd528c
+     - 29 checks passed, record renewed (setup, excepted endpoints); every own check passes
+     - +0.643
+     - 0.000
+     - +0.105
+     -
+     - 0
+     - 655,967 um² cells, 6.237 mm² die
+     - fast_clock

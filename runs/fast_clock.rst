@@ -237,3 +237,7 @@ What failed or was not run
   screened; the sign-off's parasitics judged.
 - The tree-pin slew figures come from the project's clock slew check; the sign-off's electrical check passed on
   every routed candidate measured.
+- The final layout's clock-layer stage rerouted nets that the widening passes left below met4, gave three weakened
+  leaf drivers one step of the trim back for their gate area (clock_leaf_43 to clkbuf_8, two gate copies to
+  sdlclkp_4) and ended with 0 antenna violations at its fourth try, the last that the flow allows
+  (``route_diode_tries``): a change that moves those nets may need more.
