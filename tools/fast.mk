@@ -42,7 +42,7 @@ $(eval $(call fast_stage_stamps,$(FAST_TRIAL_DIR)/layout))
 
 .PHONY: fast-trial-synth fast-trial-place fast-synth fast-equivalence fast-bench fast-early fast-lock fast-place \
 	fast-early-place fast-equivalence-placed fast-trial fast-route fast-gds fast-views fast-signoff fast-checks \
-	fast-checks-clock fast-check-floorplan fast-picture fast-reports fast-handoff
+	fast-checks-clock fast-check-floorplan fast-picture fast-reports fast-handoff fast-clock-stages
 
 # Synthesis of one RTL file list at 10 ns into a folder, aimed at a share of the period ($(3); empty for the whole)
 define fast_synthesize
@@ -185,3 +185,15 @@ fast-reports:
 fast-handoff: fast-views
 	$(MAKE) handoff-set $(FAST_LEVEL) HANDOFF_DIR=build/handoff_fast \
 	  HANDOFF_MANIFEST=runs/fast_handoff_manifest.txt SCAN_DESCRIPTION=runs/fast_scan_description.rst
+
+# Every pix_clk sink's arrival split by clock-tree stage on the sign-off's slow-corner parasitics of the final
+# layout, and its summary (the grade's plan, section Clock tree)
+fast-clock-stages:
+	@mkdir -p $(FAST_CHECK_DIR)
+	$(FAST_CHECK_ENV) CLOCK_REPORT_STAGE=$(LAYOUT_FINAL_STAGE) \
+	  CLOCK_REPORT_SPEF=$(FAST_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef CLOCK_STAGES_OUT=$(FAST_CHECK_DIR)/clock_stages \
+	  taskset -c $(FAST_CPUS) $(LAYPNR) -exit scripts/clock_stages.tcl > $(FAST_CHECK_DIR)/clock_stages.log 2>&1 \
+	  || { tail -5 $(FAST_CHECK_DIR)/clock_stages.log; exit 1; }
+	$(PYTHON) scripts/clock_stages.py $(FAST_CHECK_DIR)/clock_stages --csv $(FAST_CHECK_DIR)/clock_stages/stages.csv \
+	  > $(FAST_CHECK_DIR)/clock_stages.txt
+	head -12 $(FAST_CHECK_DIR)/clock_stages.txt
