@@ -13,9 +13,10 @@ most four line times (5,504 clocks). ``cfg_clk`` stays at 25 MHz and scan shift 
 
 The grade's constraints stand in their own folder (``constraints/fast``): the pix_clk period, and the two bounds of
 one pix_clk period (the register port crossing and the reset release), at 10 ns; every other file is the released
-levels' own, which stay byte for byte. The grade's layout runs the derivative's stages (spares, clock tree with its
-gate split and clock ECO, antenna check) with the grade's settings (``flow/fast/settings.tcl``, read after the
-derivative's) and the grade's own stage scripts where they differ (``flow/fast``).
+levels' own, which stay byte for byte. The grade's layout runs the derivative's stages (spares, clock tree and
+clock ECO, antenna check) with the grade's settings (``flow/fast/settings.tcl``, read after the derivative's) and
+the grade's own stage scripts where they differ (``flow/fast``); from release 1.6 its clock tree is its own
+(section Clock tree).
 
 Figures marked (trial) come from the trial record (speed grade trial, commit 3e6a217); figures that rest on the
 SRAMs' typical-only model are estimates.

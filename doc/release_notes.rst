@@ -1,6 +1,48 @@
 Kiowa-RGBIR release notes
 =========================
 
+Release 1.6
+-----------
+
+Release 1.6 closes the 100 MHz speed grade's clock tree, which release 1.5 signed off with the sign-off command but
+not with the project's own clock checks. The grade's netlist, outline, pins, floorplan and placement are release
+1.5's; the tree and everything after it are new. Levels 1.1 to 1.4 are unchanged.
+
+Every pix_clk sink's arrival on release 1.5's layout was split into its stages on the sign-off's parasitics
+(``scripts/clock_stages.tcl``): levels 1 and 2 carried 76% of the variance, their drivers grouped by halving to
+loads from 0.10 to 0.32 pF, with gate copies split and spare leaves added after the grouping. The tree now groups
+every leaf driver, gate copies of at most 7 registers within 70 um and spare leaves included, into equal loads at
+levels 1 and 2; hubs carry at most 0.25 pF by the estimates (whose error on the routed nets is 16%), a run whose hub
+meets that nowhere is cut in two (13 hubs), the bank has four inverters, the configuration clock's root stands by
+its pin, and lone registers take delay cells. Of three kinds of attempt, delay matching after routing was tried and
+is off. The clock-layer stage gives a weakened gate one step back where a diode cannot cure a via ratio. The grade's
+plan (section Clock tree) and the design review rows F12 to F24, from a reader with no part in the change, give
+the design and its review; ``runs/fast_clock.rst`` each attempt.
+
+On the sign-off's parasitics the grade's skew is 0.437 ns (0.751 ns), insertion 2.665 to 3.102 ns, the worst tree
+pin 0.373 ns at ss (0.411 ns, six pins over 0.4 ns), the register clock-pin slew at tt 135.1 ps (145.96 ps), and no
+clock net is off the clock-net rule (17); setup +0.643 ns (+0.852) and hold at ff +0.105 ns (+0.060), IR drop 0.77%
+and power 209.5 mW (estimates through the SRAMs). The pending rows of the three own clock checks are removed. The
+mean pix_clk arrival moves by +43 ps at ss (integration notes).
+
+The guided filter's coefficient product register is back in its first form (the 48-bit sum, bits 47:11); the
+netlist is the same file. Its new survivor, 15, is caught by a directed case of the grade's own bench
+(``covariance_carry``): mutants 27 of 30.
+
+The release run (``runs/release_1_6.rst``) built the four released levels from a clean clone at release 1.5's last
+commit, rebuilt them byte for byte at release 1.6's (whose tree and routing stages they share), built the grade
+there, and printed with ``--release``::
+
+   SIGNOFF FAIL kiowa_rgbir (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL kiowa_rgbir_eco1 (not signed off): 28 passed; failed: mutants, goals; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF FAIL kiowa_rgbir_compact (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL kiowa_rgbir_eco2 (not signed off): 28 passed; failed: mutants, electrical; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS kiowa_rgbir_fast: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The speed grade passes the sign-off command and every own check. The four released levels keep release 1.4's
+verdicts: the mutant tool row at every one (tried again, cut off again), ECO 1's rerouted-net goal and ECO 2's slew
+row.
+
 Release 1.5
 -----------
 

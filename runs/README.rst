@@ -549,3 +549,13 @@ unless a row says otherwise; figures that depend on the SRAMs rest on their typi
      - 0
      - 655,967 um² cells, 6.237 mm² die
      - fast_clock
+   * - release 1.6 release run (five levels, --release)
+     - ec108a7 and 59ee413
+     - 1.1, 1.2, 1.4's two levels rebuilt byte for byte at both commits; the grade SIGNOFF PASS, every own check passes
+     - +0.643
+     - 0.000
+     - +0.105
+     -
+     - 0
+     -
+     - release_1_6

@@ -17,7 +17,9 @@ with the grade's settings changed as each row says. Candidates were judged with:
 
 - the stage decomposition (``scripts/clock_stages.tcl`` writes every pix_clk sink's arrival split by stage,
   ``scripts/clock_stages.py`` sums it up) on the global route's estimate (``_gr``), the flow's own extraction of the
-  final DEF (``_fx``) and the sign-off's slow-corner parasitics (``_so``);
+  final DEF (``_fx``) and the sign-off's slow-corner parasitics (``_so``); ``make fast-clock-stages`` runs it on
+  the final layout. The summary stops with a failure on a missing file and on a row it cannot parse (both tried),
+  and on a sink whose stages do not sum to its arrival;
 - for routed candidates, ``signoff run signoff/kiowa_rgbir_fast.toml -D fast_dir=build/fast_NAME --only
   clocks,electrical,slack -j 4 --out build/signoff/NAME_clk``, then the project's clock report
   (``make fast-checks-clock``), clock slew check and clock-net report on those parasitics.
