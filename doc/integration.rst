@@ -456,7 +456,7 @@ passes through a multiplexer of the change that the scan enable holds transparen
 layers that differ (``runs/eco2_gds_layers.txt``).
 
 The 100 MHz speed grade (releases 1.5 and 1.6)
----------------------------------------------
+----------------------------------------------
 
 Release 1.5 adds the speed grade, level ``kiowa_rgbir_fast``: revision 3 with pipeline changes, laid out on its
 own outline at a ``pix_clk`` of 10 ns for a 75 frames/s driver-monitoring mode (1280x960 on the same 1,376-clock
@@ -514,7 +514,8 @@ What the top level must provide
 Open items
 ----------
 
-No level is signed off. In release 1.4's release run (``--release``, ``runs/release_1_4.rst``) every check of
+Of the five levels only the speed grade is signed off (release 1.6's release run, ``runs/release_1_6.rst``). In
+release 1.4's release run (``--release``, ``runs/release_1_4.rst``) every check of
 the frozen level and of ECO 1 passed but the mutant score and, at ECO 1, the rerouted-net goal; the derivative's
 and ECO 2's results are in that record. Open:
 
@@ -526,10 +527,11 @@ and ECO 2's results are in that record. Open:
 - ECO 1's goal on rerouted nets: 406 against its plan's 400. This is a figure of the ECO, with no effect at the
   block's boundary.
 - ECO 2's slew at ss: seven pins on three nets of the change over 0.75 ns (0.960 ns worst), inside the block.
-- The speed grade's clock tree (release 1.5): skew 0.751 ns over the specification's 0.6 ns, six tree pins at
-  0.411 ns over the 0.4 ns clock slew limit at ss, and 17 clock nets with short narrow met4 and met5 landings against
-  the clock-net rule, all measured by the project's own checks; the sign-off's checks pass on that layout but for its
-  first record.
+
+The speed grade's clock tree, open in release 1.5 (skew 0.751 ns, six tree pins at 0.411 ns, 17 clock nets off the
+clock-net rule), is closed in release 1.6: the grade is signed off with ``--release`` and every own check passes. Its
+margins: skew 0.163 ns, insertion 0.398 ns, tree-pin slew at ss 27 ps (0.373 ns), register clock-pin slew at tt
+14.9 ps (135.1 ps), setup +0.643 ns and hold at ff +0.105 ns.
 
 The clock skew of 0.593 ns and the register clock-pin slew of 149.3 ps at the typical corner leave 7 ps and
 0.7 ps to their limits on release 1.1's outline, at both of its levels. In revision 2 on that outline the path
