@@ -234,7 +234,8 @@ The frame width W and height H are taken from the WIDTH and HEIGHT registers whe
    * - height H
      - even, 8 to 2046
    * - horizontal blanking
-     - at least 32 clocks from the TLAST beat to the first beat of the next line
+     - the first beat of the next line at least 32 clocks after the TLAST beat (31 clocks without a beat between
+       them); after a line that ends without TLAST, the next TUSER may follow at once
    * - vertical blanking
      - the next TUSER no earlier than 4T clocks after the first pixel of line H-1, where T is the number of clocks
        from the first pixel of line H-2 to the first pixel of line H-1
@@ -244,7 +245,7 @@ The frame width W and height H are taken from the WIDTH and HEIGHT registers whe
      - pixels are ignored until the first TUSER
 
 A malformed frame raises a sticky flag in STATUS. A line error abandons the frame: the input is ignored until the
-next TUSER, and no further output row of that frame starts, while a row already being output completes.
+next TUSER, and no output row of a later line starts.
 
 .. list-table:: Malformed input
    :header-rows: 1
@@ -266,8 +267,8 @@ next TUSER, and no further output row of that frame starts, while a row already 
      - TUSER before line H-1 has ended
      - the old frame ends, the new frame starts
    * - FRAME_LONG
-     - a pixel after line H-1 and before the next TUSER
-     - the pixel is ignored
+     - pixels after line H-1 and before the next TUSER
+     - the pixels are ignored; the first of them in a frame raises the flag
    * - BLANKING
      - TUSER earlier than the vertical blanking rule allows
      - the end of the old frame is abandoned, the new frame starts
@@ -281,18 +282,23 @@ ISP stream
 The output is an AXI4-Stream without TREADY, so the receiver must take a beat on every clock that has
 ``m_axis_tvalid`` high. TDATA, TUSER and TLAST are meaningful only with TVALID.
 
-Output row r is one burst of W beats on consecutive clocks. It starts a fixed number of clocks after the first
-pixel of input row r+3. The last three rows of a frame (H-3 to H-1) are built from mirrored rows that the block
+Output row r is one burst of W beats on consecutive clocks. It starts 40 clocks after the first pixel of input row
+r+3 (41 on the speed grade): the receiver takes its first beat at the 40th rising edge after the one at which the
+block takes that pixel. The last three rows of a frame (H-3 to H-1) are built from mirrored rows that the block
 generates itself, T, 2T and 3T after the first pixel of input line H-1, so they keep the input's line pace. TUSER
 is set on pixel (0, 0) and TLAST on pixel W-1 of every row. From an input pixel to the same output pixel there are
 at most four line times (5,504 clocks at a 1,376-clock line), and the stream carries one pixel per clock in and out.
+The latency at that line, 4,168 clocks (4,169 on the speed grade), counts the same way, from the edge that takes an
+input pixel to the edge at which the receiver takes it.
 
 A TUSER beat ends the row that the block is taking in or generating at that moment (a line, or one of the three
 mirrored rows). The output row built from that row ends early as well, without TLAST: it has as many beats as
 the cut row had when the TUSER came, and their samples are not specified. This happens whenever a TUSER comes
 inside line 3 or later of a frame, or among its mirrored rows, since output row r is built while input row r+3
-streams in. The TUSER's own frame starts as usual. An output row whose input line was cut by a line error still completes as a whole
-burst, but its samples are not specified where a pixel's filter window reaches past the cut.
+streams in. The TUSER's own frame starts as usual. The output row of a line cut by a line error is sent whole, also
+when the cut comes before its first beat, unless the next TUSER comes less than W clocks after that line's first
+pixel; that TUSER ends it as it ends a cut row. Its samples are not specified where a pixel's result uses a sample
+at or past the cut (the beat that raises the line error counts as past it).
 
 ``m_axis_tdata[11:0]`` is the Bayer sample of the site's colour and ``m_axis_tdata[23:12]`` the IR sample of the
 same pixel. The colour of output pixel (r, x) is found from py = (r mod 2) XOR BAYER_PHASE[1] and px = (x mod 2)
@@ -431,7 +437,8 @@ usual.
      - COMMIT
      - RW
      - 0
-     - a write with bit 0 set requests a commit; bit 0 reads the pending flag
+     - a write with bit 0 set requests a commit, and one with bit 0 clear does nothing; bit 0 reads the pending
+       flag, other bits read 0
    * - 0x07
      - STATUS
      - RO, W1C
@@ -506,7 +513,7 @@ commit).
      - sticky
    * - 4
      - FRAME_LONG
-     - sticky
+     - sticky, raised once per frame
    * - 5
      - BLANKING
      - sticky
@@ -517,11 +524,13 @@ commit).
      - FRAME_ACTIVE
      - read only; rises at the frame start edge of a valid frame, and falls when the last of the three mirrored
        rows at the frame's end has been generated, at the ``pix_clk`` edge 3T + W + 1 cycles after the one that
-       registers the first pixel of line H-1, or when the frame is abandoned
+       registers the first pixel of line H-1, or, when the frame is abandoned, at the edge after the one that
+       registers the offending beat (the missing one for GAP), one edge before its flag is set
 
 Writing 1 to a flag bit clears it, and writing 0 leaves it. Bits 7 to 15 ignore writes.
 
-FRAME_COUNT counts the TUSERs that start a valid frame. One that starts a frame ignored for CONFIG is not counted.
+FRAME_COUNT counts the TUSERs that start a valid frame, at the edge after the frame start edge. One that starts a
+frame ignored for CONFIG is not counted.
 
 Dropped frames
 ~~~~~~~~~~~~~~
@@ -601,8 +610,8 @@ takes its TUSER, and keeps it for all of its output pixels.
   the pipeline under the shortest vertical blanking, finish with the old set, and the new frame's first output
   pixel comes at least three line periods later.
 * A staging write that reaches the pix side between the commit edge and the copy edge waits, and is performed
-  and acknowledged after the copy edge, so the copy takes the set as it stood at the commit edge. The wait is at
-  most 130 ``pix_clk`` cycles.
+  and acknowledged after the copy edge, so the copy takes the set as it stood at the commit edge. The wait ends at
+  the copy edge, at most 130 ``pix_clk`` cycles after the last commit edge that the write meets.
 * Any write to a staging register clears the pending flag, so the host writes COMMIT after its last staging write.
 * Every TUSER that the block takes is a frame start for the commit, including one that starts a frame ignored for
   CONFIG.

@@ -848,7 +848,8 @@ set is committed there, so every frame runs on one configuration.
    * - height H
      - even, 8 to 2046
    * - horizontal blanking
-     - at least 32 clocks from TLAST to the next line's first pixel
+     - the first beat of the next line at least 32 clocks after the TLAST beat (31 clocks without a beat between
+       them); after a line that ends without TLAST, the next TUSER may follow at once
    * - vertical blanking
      - the next TUSER no earlier than 4T after the first pixel of line H-1, where T is the period from the start
        of line H-2 to the start of line H-1
@@ -881,8 +882,8 @@ A malformed frame is flagged and dropped. The flags are sticky in STATUS.
      - TUSER before line H-1 has ended
      - the new frame starts
    * - FRAME_LONG
-     - a pixel after line H-1 and before the next TUSER
-     - pixel ignored
+     - pixels after line H-1 and before the next TUSER
+     - the pixels are ignored; the first of them in a frame raises the flag
    * - BLANKING
      - TUSER earlier than the 4T rule allows
      - flush rows abandoned, the new frame starts
@@ -890,18 +891,22 @@ A malformed frame is flagged and dropped. The flags are sticky in STATUS.
      - width or height out of range at TUSER
      - frame ignored
 
-When a frame is abandoned, input is ignored up to the next TUSER and no further output line of that frame
-starts. A line already being output completes. Pixels before the first TUSER after reset are ignored.
+A line error abandons the frame: the input is ignored until the next TUSER, and no output row of a later line
+starts. The row of the cut line is sent whole, also when the cut comes before its first beat, unless the next TUSER
+comes less than W clocks after that line's first pixel; that TUSER ends it as it ends a cut row (Kiowa-RGBIR
+interface specification, section ISP stream). Pixels before the first TUSER after reset are ignored.
 
-Output row r is one burst of W beats. It starts a fixed number of clocks after input row r+3 starts, or for the
-last three rows after the flush row that stands in for it. TUSER is set on pixel (0, 0) and TLAST on the last
-pixel of every row.
+Output row r is one burst of W beats. It starts 40 clocks after the first pixel of input row r+3 (41 on the speed
+grade): the receiver takes its first beat at the 40th rising edge after the one at which the block takes that
+pixel. For the last three rows, the flush row that stands in for input row r+3 takes its place. TUSER is set on
+pixel (0, 0) and TLAST on the last pixel of every row.
 
 Latency and throughput
 ----------------------
 
 Output pixel (r, x) needs input rows up to r+3 and, within its row, the window and the coefficient of the next
-pair. We count the budget from an input pixel to the same output pixel.
+pair. The latency of 4,168 clocks (4,169 on the speed grade) counts the same way as the row start, from the edge
+that takes an input pixel to the edge at which the receiver takes it.
 
 .. list-table:: Latency budget at a 1,376-clock line
    :header-rows: 1
@@ -914,10 +919,10 @@ pair. We count the budget from an input pixel to the same output pixel.
      - 4,128
      - 3 x 1,376
    * - horizontal look-ahead and pipeline
-     - at most 150
-     - measured figure in the run record
+     - 40 (41 on the speed grade)
+     - start of output row r after input row r+3
    * - total, limit
-     - at most 4,278, limit 5,504
+     - 4,168 (4,169), limit 5,504
      - four line times, the ISP's line-sync allowance
 
 Throughput is one pixel per clock in and out. The testbench measures both figures on its sustained workload
