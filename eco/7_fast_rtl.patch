@@ -1,5 +1,6 @@
-Speed grade (kiowa_rgbir_fast) pipeline changes on revision 3, applied after eco/1_ to eco/6_ patches by
-make fast-sources. The grade's plan (section Pipeline changes) gives each change and the trial path it answers:
+Speed grade (kiowa_rgbir_fast) pipeline changes on revision 3, applied after the eco/1_ to eco/6_ patches and
+eco/9_frame_hold_rtl.patch by make fast-sources. The grade's plan (section Pipeline changes) gives each change
+and the trial path it answers:
 - kr_tentative: pair sums beside the window, loaded with it, and the green average in two halves (latency kept);
 - kr_unmix: the ratio test in an equal form with shorter products, and the products in 6-bit coefficient halves
   (latency kept);
@@ -397,7 +398,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
  
    always_ff @(posedge clk) begin
      if (slot_strobe[6]) begin
-@@ -596,48 +624,61 @@
+@@ -596,20 +624,27 @@
        coefficient_operand <= {1'b0, window_i};
      end
  
@@ -423,7 +424,6 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
    // Variance and denominator in units of 2^18, where the low 18 bits only lend a borrow
  
    logic [15:0]        epsilon;
-+  logic [15:0]        epsilon_delay;
    logic [21:0]        epsilon_36;
 -  logic [29:0]        square_high;
 -  logic               square_borrow;
@@ -434,19 +434,10 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
    logic signed [32:0] excess;
    logic signed [32:0] excess_plus;
    logic signed [32:0] excess_minus;
-   logic [36:0]        den_top;
-   logic               den_flat;
+@@ -625,22 +660,25 @@
+     epsilon_36 <= {1'b0, epsilon, 5'd0} + {4'd0, epsilon, 2'd0};
+   end
  
--  // The frame's epsilon holds for the whole frame, so it takes two register stages
-+  // The frame's epsilon holds for the whole frame, so it takes three register stages on its way to the
-+  // denominator
-   always_ff @(posedge clk) begin
-     epsilon <= frame_eps;
--    epsilon_36 <= {1'b0, epsilon, 5'd0} + {4'd0, epsilon, 2'd0};
-+    epsilon_delay <= epsilon;
-+    epsilon_36 <= {1'b0, epsilon_delay, 5'd0} + {4'd0, epsilon_delay, 2'd0};
-+  end
-+
 +  // 6 * Wn_GG * 2^18 - sG*sG from the two half sums, one clock ahead of the denominator. Its top bits are
 +  // 6 * Wn_GG - ceil(sG*sG / 2^18), so the borrow of the low 18 bits needs no term of its own.
 +  assign variance_full = $signed({4'd0, window_gg, 20'd0}) + $signed({5'd0, window_gg, 19'd0})
@@ -455,8 +446,8 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
 +
 +  always_ff @(posedge clock_slot9) begin
 +    variance_excess <= variance_full[50:12];
-   end
- 
++  end
++
    always_comb begin
 -    square_high = coefficient_product[47:18];
 -    square_borrow = coefficient_product[17:0] != 18'd0;
@@ -482,7 +473,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
      den_flat <= excess_minus[32];
    end
  
-@@ -660,7 +701,7 @@
+@@ -663,7 +701,7 @@
      den_shifted = den_top >> normalize_shift;
    end
  
@@ -491,7 +482,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
      divisor <= den_shifted[15:0];
      shift_amount <= normalize_shift;
      divisor_flat <= den_flat;
-@@ -672,7 +713,7 @@
+@@ -675,7 +713,7 @@
    logic [17:0] recip_divisor3;
    logic        recip_flat;
  
@@ -500,7 +491,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
      recip_divisor <= divisor;
      recip_divisor3 <= {2'd0, divisor} + {1'b0, divisor, 1'b0};
      recip_flat <= divisor_flat;
-@@ -705,17 +746,18 @@
+@@ -708,17 +746,18 @@
    logic [11:0] quotient;
    logic [16:0] recip;
  
@@ -523,7 +514,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
        recip <= recip_flat ? 17'd0 : {1'b1, quotient, step_first[17:16], step_second[17:16]};
      end
    end
-@@ -732,9 +774,9 @@
+@@ -735,9 +774,9 @@
  
    always_comb begin
      cross_window = window_ig;
@@ -535,7 +526,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
        cross_window = window_bg;
      end
    end
-@@ -742,7 +784,7 @@
+@@ -745,7 +784,7 @@
    always_ff @(posedge clk) begin
      cov_top <= $signed({3'd0, cross_window, 6'd0}) + $signed({4'd0, cross_window, 5'd0})
                 - $signed({1'b0, coefficient_product[47:11]})
@@ -544,7 +535,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
    end
  
    always_comb begin
-@@ -757,20 +799,34 @@
+@@ -760,20 +799,34 @@
    end
  
    always_ff @(posedge clk) begin
@@ -583,7 +574,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
    logic signed [29:0] scale_low;
    logic signed [28:0] scale_high;
    logic signed [37:0] scale_sum;
-@@ -783,16 +839,29 @@
+@@ -786,16 +839,29 @@
    logic signed [13:0] coefficient_blue;
    logic signed [13:0] coefficient_ir;
  
@@ -622,7 +613,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
    end
  
    always_comb begin
-@@ -808,17 +877,17 @@
+@@ -811,17 +877,17 @@
    end
  
    always_ff @(posedge clk) begin
@@ -643,7 +634,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
      .test_enable (scan_en),
      .gated_clk   (clock_coefficients)
    );
-@@ -875,14 +944,52 @@
+@@ -878,14 +944,52 @@
      .gated_clk   (clock_pixel)
    );
  
@@ -698,7 +689,7 @@ make fast-sources. The grade's plan (section Pipeline changes) gives each change
  
    pixel_t             pixel;
    logic               product_valid;
-@@ -924,12 +1031,12 @@
+@@ -927,12 +1031,12 @@
      product_r <= pixel.r;
      product_b <= pixel.b;
      product_i <= pixel.i;

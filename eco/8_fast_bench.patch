@@ -7,7 +7,7 @@
  
  module kiowa_rgbir_tb;
    timeunit 1ns;
-@@ -154,6 +155,8 @@
+@@ -155,6 +156,8 @@
  
    // run settings
    string test_name;
@@ -16,7 +16,7 @@
    int seed;
    real pix_period_ns;
    real cfg_phase_ns;
-@@ -322,16 +325,16 @@
+@@ -323,16 +326,16 @@
      return word(HEADER_WORDS + record * RECORD_WORDS + index);
    endfunction
  
@@ -24,19 +24,19 @@
 +  task automatic load_cases(string name);
      string base;
      int handle;
--    base = {"build/eco2/src/tests/cases/", test_name};
+-    base = {"build/rev3/src/tests/cases/", test_name};
 +    base = {"build/fast/src/tests/cases/", name};
      foreach (script[i]) script[i] = '0;
      foreach (raw_pixels[i]) raw_pixels[i] = '0;
      foreach (expected[i]) expected[i] = '0;
      handle = $fopen({base, ".script.hex"}, "r");
      if (handle == 0) begin
--      fail({"missing ", base, ".script.hex; run make eco2-sources"});
+-      fail({"missing ", base, ".script.hex; run make rev3-sources"});
 +      fail({"missing ", base, ".script.hex; run make fast-sources"});
        finish_run();
      end
      $fclose(handle);
-@@ -349,7 +352,7 @@
+@@ -350,7 +353,7 @@
      script_frames = word(H_FRAMES);
      num_matrices = word(H_MATRICES);
      note($sformatf("test %s: %0d frames, %0d pixels, %0d expected beats, cases for NUM_MATRICES %0d",
@@ -45,7 +45,7 @@
    endtask
  
    // end of run
-@@ -2096,6 +2099,7 @@
+@@ -2117,6 +2120,7 @@
      s_axis_tdata = '0;
  
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -53,7 +53,7 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      if (!$value$plusargs("period_ns=%f", pix_period_ns)) pix_period_ns = 12.5;
      random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
-@@ -2106,23 +2110,37 @@
+@@ -2127,23 +2131,37 @@
      note($sformatf("test %s, seed %0d, pix_clk %0.3f ns, cfg_clk %0.1f ns with phase %0.2f ns", test_name, seed,
                     pix_period_ns, CFG_PERIOD_NS, cfg_phase_ns));
  

@@ -22,7 +22,7 @@
  # ratio tiles
  
  TILE = 8
-@@ -303,6 +318,27 @@
+@@ -304,6 +319,27 @@
              raise ValueError(f"{label}: {changed} of {bayer.size} samples tell it from {name}")
  
  
@@ -50,7 +50,7 @@
  def forced(index, phase=0, ignored=0):
      """CONTROL with the force on."""
      return phase | MATRIX_FORCE | index << MATRIX_INDEX_SHIFT | ignored
-@@ -1417,8 +1453,41 @@
+@@ -1479,8 +1515,41 @@
      return run
  
  
