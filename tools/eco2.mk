@@ -1,3 +1,5 @@
+# Not included by the Makefile since revision 3 is laid out anew (tools/rev3.mk); these rules run at commit
+# 412abd2.
 # Revision 3 (ECO 2): synthesis of the patched copies with gatesyn and the frozen script, its equivalence proof
 # with eqcheck, the bench and the early sign-off
 

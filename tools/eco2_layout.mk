@@ -1,3 +1,5 @@
+# Not included by the Makefile since revision 3 is laid out anew (tools/rev3.mk); these rules run at commit
+# 412abd2.
 # Revision 3 (ECO 2) in metal alone: the cone against the compact derivative's final netlist, its mapping with
 # gatesyn onto the spare kinds, the assignment to spares, and the rewire, route, splice and finish stages with
 # laypnr on the derivative's routed database

@@ -23,7 +23,7 @@ FAST_SYNTH_AIM ?= 0.9
 # The grade's layout reads its own settings (which source the derivative's), stage scripts from flow/fast before
 # flow/compact, and the grade's constraints
 FAST_LEVEL_COMMON = LAYOUT_LEVEL_SETTINGS=flow/fast/settings.tcl LAYOUT_LEVEL_SCRIPTS="flow/fast flow/compact" \
-	LAYOUT_EXTRA_INPUTS="flow/compact/settings.tcl $(FAST_CONSTRAINT_FILES) $(CONSTRAINT_FILES)" \
+	LAYOUT_EXTRA_INPUTS="flow/compact/settings.tcl flow/clock_layer_diodes.tcl $(FAST_CONSTRAINT_FILES) $(CONSTRAINT_FILES)" \
 	LAYOUT_SDC=$(FAST_SDC) LAYOUT_CPUS=$(FAST_CPUS)
 FAST_LEVEL = $(FAST_LEVEL_COMMON) LAYOUT_DIR=$(FAST_LAYOUT_DIR) LAYOUT_NETLIST=$(FAST_SYNTH_DIR)/$(TOP).v \
 	VIEWS_DIR=$(FAST_VIEWS_DIR) CHECK_SPEF_DIR=$(FAST_SIGNOFF_DIR)/parasitics
@@ -57,8 +57,8 @@ endef
 fast-trial-synth: $(FAST_TRIAL_DIR)/synth/$(TOP).v
 
 $(FAST_TRIAL_DIR)/synth/$(TOP).v: $(KIT_DIR)/kit.json \
-		$(call stamp,tools/synth.tcl $(CONSTRAINT_FILES) $(FAST_CONSTRAINT_FILES) $(ECO2_RTL_FILES))
-	$(call fast_synthesize,$(FAST_TRIAL_DIR)/synth,$(ECO2_RTL_FILES))
+		$(call stamp,tools/synth.tcl $(CONSTRAINT_FILES) $(FAST_CONSTRAINT_FILES) $(REV3_RTL_FILES))
+	$(call fast_synthesize,$(FAST_TRIAL_DIR)/synth,$(REV3_RTL_FILES))
 
 fast-trial-place: fast-trial-synth
 	$(MAKE) $(FAST_TRIAL_LEVEL) layout-check
@@ -84,8 +84,9 @@ fast-equivalence: fast-synth
 	$(MAKE) -f tools/tools.mk eqcheck EQCHECK_NETLIST=$(FAST_SYNTH_DIR)/$(TOP).v EQCHECK_STAGES=$(FAST_SYNTH_DIR)/stages \
 	  EQCHECK_DIR=$(FAST_DIR)/equivalence RTL_FILES="$(FAST_RTL_FILES)"
 
-# Revision 3's bench at 10 ns on the grade's RTL, with mutants and coverage; the bench reads revision 3's cases
-fast-bench: fast-sources eco2-sources
+# Revision 3's bench at 10 ns on the grade's RTL, with mutants and coverage; the bench reads the grade's cases,
+# revision 3's with its own
+fast-bench: fast-sources rev3-sources
 	$(SIGNOFF) run $(FAST_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	  --out build/signoff/fast_bench
 
