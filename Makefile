@@ -19,30 +19,33 @@ ECO_BASE_FILES := $(wildcard rtl/*.sv tb/*.sv model/*.py) tests/cases/gen_cases.
 include tools/eco.mk
 include tools/compact.mk
 
-# Revision 3 (ECO 2) works the same way on copies under build/eco2/src, patched by ECO 1's patches and then its own
-ECO2_DIR ?= build/eco2
-ECO2_SRC := $(ECO2_DIR)/src
-ECO2_CONFIG := signoff/kiowa_rgbir_eco2.toml
-ECO2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/[456]_*.patch))
-include tools/eco2.mk
+# Revision 3 (kiowa_rgbir_rev3) works the same way on copies under build/rev3/src, patched by ECO 1's patches, then
+# those of the forced matrix selection and then those of each row's epsilon in the guided filter. ECO 2, which
+# made revision 3 without the last in the derivative's metal, is no longer built: its make includes
+# (tools/eco2.mk, tools/eco2_layout.mk) and stage scripts (flow/eco2_*) run at commit 412abd2.
+REV3_DIR ?= build/rev3
+REV3_SRC := $(REV3_DIR)/src
+REV3_CONFIG := signoff/kiowa_rgbir_rev3.toml
+REV3_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/[456]_*.patch)) $(sort $(wildcard eco/9_*.patch))
+include tools/rev3.mk
 
-.PHONY: eco2-sources
-eco2-sources: $(ECO2_SRC)/patched.txt
+.PHONY: rev3-sources
+rev3-sources: $(REV3_SRC)/patched.txt
 
-$(ECO2_SRC)/patched.txt: $(call stamp,$(ECO_BASE_FILES) $(ECO2_PATCHES))
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)/model $(ECO2_SRC)/tests/cases
-	cp -r rtl tb $(ECO2_SRC)/
-	cp model/*.py $(ECO2_SRC)/model/
-	cp tests/cases/gen_cases.py $(ECO2_SRC)/tests/cases/
-	for file in $(ECO2_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO2_SRC) < $$file || exit 1; done
-	$(PYTHON) $(ECO2_SRC)/tests/cases/gen_cases.py --num-matrices $(NUM_MATRICES) > $(ECO2_DIR)/cases.log
-	sha256sum $(ECO2_PATCHES) > $@
+$(REV3_SRC)/patched.txt: $(call stamp,$(ECO_BASE_FILES) $(REV3_PATCHES))
+	rm -rf $(REV3_SRC)
+	mkdir -p $(REV3_SRC)/model $(REV3_SRC)/tests/cases
+	cp -r rtl tb $(REV3_SRC)/
+	cp model/*.py $(REV3_SRC)/model/
+	cp tests/cases/gen_cases.py $(REV3_SRC)/tests/cases/
+	for file in $(REV3_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(REV3_SRC) < $$file || exit 1; done
+	$(PYTHON) $(REV3_SRC)/tests/cases/gen_cases.py --num-matrices $(NUM_MATRICES) > $(REV3_DIR)/cases.log
+	sha256sum $(REV3_PATCHES) > $@
 
 # The 100 MHz speed grade works on copies under build/fast/src, patched by revision 3's patches and then the
 # grade's own pipeline patches, in this order
 FAST_OWN_PATCHES := $(wildcard eco/7_fast_rtl.patch eco/8_fast_bench.patch eco/8_fast_cases.patch)
-FAST_PATCHES := $(ECO2_PATCHES) $(FAST_OWN_PATCHES)
+FAST_PATCHES := $(REV3_PATCHES) $(FAST_OWN_PATCHES)
 include tools/fast.mk
 
 .PHONY: fast-sources
@@ -80,14 +83,16 @@ help:
 	@echo "make synth       synthesis into build/synth"
 	@echo "make layout      floorplan through the trial clock tree into build/layout"
 	@echo "make cases       regenerate the test inputs and expected outputs in tests/cases"
-	@echo "make handoff     the hand-off sets of revision 2 (the ECO 1 layout, build/handoff) and of the compact"
-	@echo "                 derivative (build/handoff_compact), each with its manifest"
+	@echo "make handoff     the hand-off sets of revision 2 (the ECO 1 layout, build/handoff), of the compact"
+	@echo "                 derivative, of revision 3 and of the speed grade, each with its manifest"
 	@echo "make eco-sources the ECO 1 copies of the RTL, bench and cases, patched by eco/*.patch"
 	@echo "make eco-layout  ECO 1 on the routed database of release 1.1, into build/eco1/layout"
 	@echo "make handoff-1.1 the hand-off set of the frozen layout of release 1.1 in build/handoff_1_1"
 	@echo "make compact-trial  the compact derivative through global route, into build/compact/layout"
 	@echo "make compact-signoff  the compact derivative to GDS and views, its whole sign-off and own checks"
 	@echo "make compact-handoff  the compact derivative's hand-off set in build/handoff_compact"
+	@echo "make rev3-signoff     revision 3 on the derivative's outline to GDS and views, whole sign-off, own checks"
+	@echo "make rev3-handoff     revision 3's hand-off set in build/handoff_rev3"
 	@echo "make fast-trial-place the speed grade's trial: revision 3 synthesized and placed at 10 ns"
 	@echo "make fast-signoff     the 100 MHz speed grade to GDS and views, its whole sign-off and own checks"
 	@echo "make fast-handoff     the speed grade's hand-off set in build/handoff_fast"
@@ -118,7 +123,7 @@ formal-mutants:
 # Revision 3 against the speed grade, side by side on the same inputs: every ISP stream beat one clock later, the
 # register port cycle for cycle (tests/fast_compare)
 .PHONY: fast-compare
-fast-compare: eco2-sources
+fast-compare: rev3-sources
 	GRADE_PATCHES="$(filter %_rtl.patch,$(FAST_OWN_PATCHES))" tests/fast_compare/run.sh
 
 # An out-of-range write to a negatively indexed array in the bench simulator and the four-state simulator; fails
@@ -157,21 +162,21 @@ ci: kit
 	$(MAKE) -j $(CI_JOBS) --output-sync=target SIGNOFF_CORES=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) ci-checks
 
 ci-checks: model-check cases-check kit bench synth equivalence layout-place equivalence-placed early eco-bench \
-	eco-early compact-lock compact-place compact-early compact-equivalence eco2-bench eco2-equivalence eco2-early \
-	fast-bench fast-equivalence fast-place fast-early-place fast-compare
+	eco-early compact-lock compact-place compact-early compact-equivalence rev3-lock rev3-bench rev3-equivalence \
+	rev3-place rev3-early rev3-equivalence-placed fast-bench fast-equivalence fast-place fast-early-place fast-compare
 
 # The derivative's design description names revision 2's patched sources
 compact-lock: eco-sources
 
 # Everything from a clean checkout to GDS and the hand-off views, for the frozen level, for ECO 1 on its database,
-# for the compact derivative with its spares, for ECO 2 on the derivative's database and for the 100 MHz speed grade,
-# with the whole sign-off and the project's own checks of each level. The checks run even when a sign-off fails, and any failure fails the
+# for the compact derivative with its spares, for revision 3 on the derivative's outline and for the 100 MHz speed
+# grade, with the whole sign-off and the project's own checks of each level. The checks run even when a sign-off fails, and any failure fails the
 # target. In turn, the levels build and sign off in that order; with make -k -j 2 the derivative builds beside the
 # frozen level, and two levels' sign-offs run at once. SIGNOFF_FLAGS goes to each level's whole sign-off
 # (--release for the release bars).
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-frozen signoff-eco1 signoff-compact signoff-eco2 signoff-fast
-signoff: signoff-frozen signoff-eco1 signoff-compact signoff-eco2 signoff-fast
+.PHONY: signoff-frozen signoff-eco1 signoff-compact signoff-rev3 signoff-fast
+signoff: signoff-frozen signoff-eco1 signoff-compact signoff-rev3 signoff-fast
 
 signoff-frozen: kit synth layout-place layout-gds views
 	status=0; \
@@ -190,11 +195,9 @@ signoff-eco1: eco-sources eco-views
 signoff-compact: compact-place compact-views
 	$(MAKE) compact-signoff
 
-# ECO 2's stages read the derivative's final netlist, which compact-views writes in a make of its own: they start
-# once it is there
-signoff-eco2: eco2-sources compact-views
-	$(MAKE) eco2-views
-	$(MAKE) eco2-signoff
+# Revision 3's layout builds from its own synthesis, beside the others
+signoff-rev3: rev3-sources rev3-place rev3-views
+	$(MAKE) rev3-signoff
 
 # The speed grade's layout builds from its own synthesis, beside the others
 signoff-fast: fast-sources fast-place fast-views
@@ -242,33 +245,8 @@ handoff: eco-views views
 	  echo "# sha256 $$(sha256sum < $(ECO_FROZEN_VIEWS)/$(LAYOUT_TOP).lef | cut -c1-64)"; } >> $(HANDOFF_MANIFEST)
 	@tail -2 $(HANDOFF_MANIFEST)
 	$(MAKE) compact-handoff
-	$(MAKE) eco2-handoff
+	$(MAKE) rev3-handoff
 	$(MAKE) fast-handoff
-
-# Hand-off set of revision 3, the ECO 2 layout: its LEF against the derivative's, and the list of GDS layers that
-# differ from the derivative's GDS, from a per-layer comparison that fails on any change to a base layer
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-GDS_METAL_LAYERS = 67/44 68/20 68/44 68/16 68/5 69/20 69/44 69/16 69/5 70/20 70/44 70/16 70/5 71/20 71/44 71/16 \
-	71/5 72/20 72/16 72/5
-GDS_LAYER_NAMES = 64/20=nwell 65/20=diff 66/20=poly 66/44=licon 67/20=li1 67/44=mcon 68/20=met1 68/44=via \
-	69/20=met2 69/44=via2 70/20=met3 70/44=via3 71/20=met4 71/44=via4 72/20=met5
-
-.PHONY: eco2-handoff
-eco2-handoff: eco2-views compact-views
-	$(MAKE) handoff-set $(ECO2_VIEW_LEVEL) HANDOFF_DIR=build/handoff_eco2 \
-	  HANDOFF_MANIFEST=runs/eco2_handoff_manifest.txt SCAN_DESCRIPTION=runs/eco2_scan_description.rst
-	$(KLAYOUT_PYTHON) scripts/gds_layers.py --before $(COMPACT_VIEWS_DIR)/$(LAYOUT_TOP).gds \
-	  --after $(ECO2_VIEWS_DIR)/$(LAYOUT_TOP).gds --metal $(GDS_METAL_LAYERS) --names $(GDS_LAYER_NAMES) \
-	  --out build/handoff_eco2/gds_layers.txt
-	cp build/handoff_eco2/gds_layers.txt runs/eco2_gds_layers.txt
-	if cmp -s $(COMPACT_VIEWS_DIR)/$(LAYOUT_TOP).lef $(ECO2_VIEWS_DIR)/$(LAYOUT_TOP).lef; then \
-	  verdict="equals"; else verdict="differs from"; fi; \
-	{ echo "# LEF $(ECO2_VIEWS_DIR)/$(LAYOUT_TOP).lef $$verdict the derivative's $(COMPACT_VIEWS_DIR)/$(LAYOUT_TOP).lef:"; \
-	  echo "# sha256 $$(sha256sum < $(ECO2_VIEWS_DIR)/$(LAYOUT_TOP).lef | cut -c1-64) and" \
-	    "$$(sha256sum < $(COMPACT_VIEWS_DIR)/$(LAYOUT_TOP).lef | cut -c1-64)"; \
-	  echo "# GDS layers that differ from the derivative's GDS (scripts/gds_layers.py, runs/eco2_gds_layers.txt):"; \
-	  grep '^# layers that differ' build/handoff_eco2/gds_layers.txt; } >> runs/eco2_handoff_manifest.txt
-	@tail -4 runs/eco2_handoff_manifest.txt
 
 handoff-1.1: views
 	$(MAKE) handoff-set HANDOFF_DIR=build/handoff_1_1 HANDOFF_MANIFEST=build/handoff_1_1.manifest.txt \

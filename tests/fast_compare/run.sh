@@ -6,7 +6,7 @@ set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=${BUILD:-$root/build/fast_compare}
-revision3=${REVISION3_RTL:-$root/build/eco2/src/rtl}
+revision3=${REVISION3_RTL:-$root/build/rev3/src/rtl}
 patches=${GRADE_PATCHES:-$root/eco/7_fast_rtl.patch}
 seeds=${SEEDS:-1 2 3 4 5 6}
 frames=${FRAMES:-150}
@@ -17,7 +17,7 @@ sram="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1
 warnings="-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY"
 
 if [ ! -f "$revision3/kiowa_rgbir.sv" ]; then
-  echo "FAIL: no revision 3 sources in $revision3 (make eco2-sources)"
+  echo "FAIL: no revision 3 sources in $revision3 (make rev3-sources)"
   exit 1
 fi
 
