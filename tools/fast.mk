@@ -32,7 +32,8 @@ FAST_TRIAL_LEVEL = $(FAST_LEVEL_COMMON) LAYOUT_DIR=$(FAST_TRIAL_DIR)/layout \
 
 # The stages that the derivative's make include stamps with extra scripts, at the grade's folders
 define fast_stage_stamps
-$(1)/6_detail_place.odb: $$(call stamp,flow/compact/spares.tcl flow/spare_sites.py flow/fast/spare_buffers.tcl)
+$(1)/6_detail_place.odb: $$(call stamp,flow/compact/spares.tcl flow/spare_sites.py flow/fast/spare_buffers.tcl \
+	flow/port_buffers.tcl)
 $(1)/7_trial_cts.odb: $$(call stamp,flow/7_trial_cts.tcl flow/fast/spare_leaves.tcl flow/fast/cfg_root.tcl)
 $(1)/9_global_route.odb: $$(call stamp,flow/fast/spare_buffers.tcl)
 $(1)/10_detail_route.odb: $$(call stamp,flow/compact/extract_drawn.tcl flow/compact/antenna_check.tcl flow/fast/clock_pad.tcl)

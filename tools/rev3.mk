@@ -17,8 +17,8 @@ REV3_LEVEL = LAYOUT_DIR=$(REV3_LAYOUT_DIR) LAYOUT_NETLIST=$(REV3_SYNTH_DIR)/$(TO
 	LAYOUT_LEVEL_SCRIPTS="flow/rev3 flow/compact" LAYOUT_CPUS=$(REV3_CPUS) VIEWS_DIR=$(REV3_VIEWS_DIR) \
 	CHECK_SPEF_DIR=$(REV3_SIGNOFF_DIR)/parasitics
 
-# The derivative's stages that read extra scripts, and revision 3's tree stage
-$(REV3_LAYOUT_DIR)/6_detail_place.odb: $(call stamp,flow/compact/spares.tcl flow/spare_sites.py)
+# The derivative's stages that read extra scripts, and revision 3's placement and tree stages
+$(REV3_LAYOUT_DIR)/6_detail_place.odb: $(call stamp,flow/compact/spares.tcl flow/spare_sites.py flow/port_buffers.tcl)
 $(REV3_LAYOUT_DIR)/7_trial_cts.odb: $(call stamp,flow/7_trial_cts.tcl flow/fast/spare_leaves.tcl flow/compact/gate_split.tcl)
 $(REV3_LAYOUT_DIR)/10_detail_route.odb: $(call stamp,flow/compact/extract_drawn.tcl flow/compact/antenna_check.tcl)
 
