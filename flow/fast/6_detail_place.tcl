@@ -10,35 +10,7 @@ estimate_parasitics -placement
 # scan_en is held by case analysis in the functional mode, so its tree needs -case_ports
 repair_design -case_ports
 
-# Every input port other than the clocks drives one buffer, which the sign-off's port check asks for. On the
-# released levels the placer's rebuffering happened to put one on each, and on the grade's first netlist it left
-# 23 register-port inputs on their logic; a buffer held from repair is put on each such port here, at its pin.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  if {[$bterm getName] in {pix_clk cfg_clk}} {
-    continue
-  }
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] == 1} {
-    set cell [get_lib_cells -quiet */[[[[lindex $loads 0] getInst] getMaster] getName]]
-    if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
-      continue
-    }
-  }
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [$net getName] \
-    -location [list [expr {[$pin xCenter] / double($dbu)}] [expr {[$pin yCenter] / double($dbu)}]] \
-    -buffer_name port_buffer -net_name port_net]
-  set_dont_touch $buffer
-  incr port_buffers
-}
-puts "input ports buffered at their pins: $port_buffers"
+source flow/port_buffers.tcl
 
 # Input port buffers beside their pins. Repair puts a port's buffer by its loads, and the port net then runs the
 # whole way on met4 into one small gate: on the release build scan_in[4] and scan_in[7] reached a met4 side-area
