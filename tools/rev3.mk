@@ -19,7 +19,8 @@ REV3_LEVEL = LAYOUT_DIR=$(REV3_LAYOUT_DIR) LAYOUT_NETLIST=$(REV3_SYNTH_DIR)/$(TO
 
 # The derivative's stages that read extra scripts, and revision 3's placement and tree stages
 $(REV3_LAYOUT_DIR)/6_detail_place.odb: $(call stamp,flow/compact/spares.tcl flow/spare_sites.py flow/port_buffers.tcl)
-$(REV3_LAYOUT_DIR)/7_trial_cts.odb: $(call stamp,flow/7_trial_cts.tcl flow/fast/spare_leaves.tcl flow/compact/gate_split.tcl)
+$(REV3_LAYOUT_DIR)/7_trial_cts.odb: $(call stamp,flow/7_trial_cts.tcl flow/fast/spare_leaves.tcl flow/rev3/leaf_hook.tcl \
+	flow/rev3/macro_detour.tcl)
 $(REV3_LAYOUT_DIR)/10_detail_route.odb: $(call stamp,flow/compact/extract_drawn.tcl flow/compact/antenna_check.tcl)
 
 .PHONY: rev3-synth rev3-equivalence rev3-bench rev3-lock rev3-place rev3-early rev3-equivalence-placed rev3-trial \
