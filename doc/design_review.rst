@@ -633,15 +633,15 @@ and the tests and runs are those named (the grade's run records and release reco
      - medium
      - The copy waits 128 clocks after the TUSER that took the commit, and under the shortest vertical blanking
        the previous frame's last pixels reach the unmixing stage up to about 60 clocks after it (61 with the added
-       clock), so 67 clocks remain. Epsilon takes a third register so that a frame's epsilon meets its own pixels;
-       x, y, first and last ride the lengthened pixel delay line.
+       clock), so 67 clocks remain. Each row holds the epsilon that it takes with its first column, so the added
+       clock needs no epsilon stage; x, y, first and last ride the lengthened pixel delay line.
      - Revision 3's bench at 10 ns on the grade's RTL (its commit, edges, back-to-back and threshold runs), and
        a differential bench of revision 3 against the grade (``tests/fast_compare``) with writes at every clock
        from 8 before to 8 after a frame's first pixel, comparing every output beat one clock later.
    * - F6
      - The plan does not treat hold: new register-to-register paths without logic (the added pixel delay stage,
-       epsilon's third register, the registered pair base), SRAM address pins against a typical-only view, and
-       hold buffers in column C's channels.
+       the registered pair base), SRAM address pins against a typical-only view, and hold buffers in column C's
+       channels.
      - medium
      - The flow repairs hold at both corners with its margin and in the shift paths (scan enable free in the
        repair sessions), as on the derivative; the plan says so and the grade's records give hold at ff.
@@ -828,3 +828,48 @@ signal-layer check finds no signal net on met5 and the sign-off's antenna check 
 include; F22, the release run's rebuild of the grade (release 1.6 record); F23, insertion 2.665 to 3.102 ns on the
 sign-off's parasitics, 2.885 to 3.300 ns on the flow's extraction; F24, the register clock-pin slew at tt is 135.1 ps
 worst (the sign-off), the spare flops included.
+
+Revision 3's frame configuration holds
+--------------------------------------
+
+The epsilon hold of revision 3 and the speed grade (revision 3 plan, section Frame configuration in the pipeline)
+was read, before its first layout, by a reader who had no part in it, from the interface specification, the
+patched RTL of both designs and the mend. The reader worked the row timing cycle by cycle, every kind of early
+TUSER and line error, the other readers of the stream input's frame registers, and the four-state start, and
+measured the cases in a directed bench against the reference model. H1 is that reading's one finding; the hold of
+the unmixing stage's copy was added for it before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - W = 16, CONTROL written from 0 to 3 during lines 0 to 2, line 3 without TLAST on column 15 and the next
+       TUSER on the following clock. Output row 0 is sent whole, and its pixels 0 to 7 use no sample at or past the
+       cut, but the unmixing stage took BAYER_PHASE 3 for it (pixel (0, 0) gave the B sample), since the stream
+       input had loaded the next frame's CONTROL at E0 + 17 and row 0 reached the unmixing stage at E0 + 33. The
+       same for MATRIX_FORCE and MATRIX_INDEX, for GAP on column W-1, and for W of 24 and 32 (TUSER from E0 + W to
+       E0 + 32, E0 + 33 on the grade); W = 40 and up pass.
+     - low
+     - A copy of the three fields taken with output row 0's first column at the guided filter's input (E0 + 7)
+       feeds the unmixing stage (seven registers in the top level).
+     - The ``malformed`` run's narrow frame with CONTROL changed (``make rev3-bench``, ``make fast-bench``); the
+       reader's sweeps of the TUSER from E0 + 16 to E0 + 40 for W = 16, 24 and 32.
+
+Cases that the reading worked and that pass with the holds: BLANKING at every offset from W - 2 to W + 32 after
+each mirrored row for W = 16, 64 and 1280 with width and height changed between the frames (93 runs a sweep, bit
+for bit with the model; the design without the epsilon hold fails 39 of them), line 3 without TLAST with the
+TUSER from E0 + W to E0 + W + 13, FRAME_SHORT, frames ignored for CONFIG (``frame_eps`` loads only for an accepted
+frame), lines before the first TUSER, a pix reset in mid-frame, and random start values of every register without
+a reset. The margins of the epsilon hold are those of the revision 3 plan (22 edges to spare, 21 on the grade).
+``epsilon`` starts unknown and is read only by the denominator's data registers once a row has loaded it, which
+was shown by reading and by two-state runs from random start values, not in a four-state simulation.
+
+Revision 3's layout takes the grade's clock tree, which rows F12 to F24 reviewed, with level 2's wire estimate
+counting the way around the SRAMs (revision 3 plan, section The layout). That estimate had no separate reading; the
+clock report and the sign-off's clocks check on the final layout cover it.

@@ -2,14 +2,15 @@ Speed grade plan: revision 3 at 100 MHz
 =======================================
 
 The speed grade, level ``kiowa_rgbir_fast``, is revision 3 of Kiowa-RGBIR (the frozen RTL with ECO 1's and ECO 2's
-RTL changes, as the ECO 2 plan describes them) with pipeline changes, laid out on its own outline at a ``pix_clk``
-of 10 ns (100 MHz), for a 75 frames/s driver-monitoring mode that runs the sensor's 1280x960 frame on the same
-1,376-clock line (969 lines a frame). Every other target of the requirements stands as written: the grade corner
-(ss, 1.60 V, 100 C) with OCV and the 4% late aging derate, hold there and at ff, 375 ps setup and 50 ps hold
-uncertainty, transitions of 0.75 ns on data and 0.4 ns on clock nets, clock insertion at most 3.5 ns and skew at most
-0.6 ns, the clock-net layer and width rule, signal layers met1 to met4 with met5 for supplies and the trunk, static
-IR drop within 2% per rail, full scan in eight chains with clock gating, one pixel per clock, and a latency of at
-most four line times (5,504 clocks). ``cfg_clk`` stays at 25 MHz and scan shift at 20 MHz.
+RTL changes and the frame configuration holds, as the ECO 2 and revision 3 plans describe them) with pipeline
+changes, laid out on its own outline at a ``pix_clk`` of 10 ns (100 MHz), for a 75 frames/s driver-monitoring mode
+that runs the sensor's 1280x960 frame on the same 1,376-clock line (969 lines a frame). Every other target of the
+requirements stands as written: the grade corner (ss, 1.60 V, 100 C) with OCV and the 4% late aging derate, hold
+there and at ff, 375 ps setup and 50 ps hold uncertainty, transitions of 0.75 ns on data and 0.4 ns on clock nets,
+clock insertion at most 3.5 ns and skew at most 0.6 ns, the clock-net layer and width rule, signal layers met1 to
+met4 with met5 for supplies and the trunk, static IR drop within 2% per rail, full scan in eight chains with clock
+gating, one pixel per clock, and a latency of at most four line times (5,504 clocks). ``cfg_clk`` stays at 25 MHz
+and scan shift at 20 MHz.
 
 The grade's constraints stand in their own folder (``constraints/fast``): the pix_clk period, and the two bounds of
 one pix_clk period (the register port crossing and the reset release), at 10 ns; every other file is the released
@@ -83,9 +84,9 @@ Hold
 
 Hold is repaired at both corners (ss with aging and ff) with the flow's margin, in the functional paths and, with
 the scan enable left free in the repair sessions, in the shift paths, as on the derivative. The grade adds
-register-to-register paths without logic (the added pixel delay stage, epsilon's third register, the registered
-pair base of the SRAM address); their hold is the sign-off's, at ff in both modes, and the run records give hold at ff
-against the derivative's (+0.086 ns at ff in release 1.4's derivative).
+register-to-register paths without logic (the added pixel delay stage and the registered pair base of the SRAM
+address); their hold is the sign-off's, at ff in both modes, and the run records give hold at ff against the
+derivative's (+0.086 ns at ff in release 1.4's derivative).
 
 IR drop
 ~~~~~~~
@@ -137,15 +138,15 @@ grade's netlist. The SRAM reads (2.6 ns and more) and the held address to DROPPE
        precomputed a stage earlier; the SRAM address stepping by one through each burst from a registered pair base
        and start strobes (same address sequence); the reciprocal's first remainder loaded into its register one
        cycle earlier. The added coefficient stage adds one clock (GF_LATENCY 27 to 28): the pixel delay line gets a
-       stage to match and carries x, y, first and last, and the frame's epsilon gets a third register, so that a new
-       frame's epsilon takes effect at the same pair as in revision 3. The column-sum SRAM schedule and the
+       stage to match and carries x, y, first and last. Epsilon needs no stage, since each row holds the value
+       that it takes with its first column, as in revision 3. The column-sum SRAM schedule and the
        one-cycle running-sum loop (green_sum, green_top_sum) are not changed.
      - coefficient_product to den_top -0.216 placed, pixel_delay to red_high 0.117, window_g to
        coefficient_part2 0.251, recip to scale_low 0.262, g_sram[3].sram_addr -0.091 with global-route parasitics
 
 The latency from the bench grows by one clock, from 4,168 to 4,169 clocks (the limit is 5,504). No stated cycle
 count of the interface specification moves: the matrix copy and selection and the register port are untouched, and
-the epsilon register chain keeps the frame's configuration aligned with its pixels.
+each row of the guided filter holds the epsilon of its own frame.
 
 Synthesis aim. At 10 ns synthesis sizes every path to just meet the period: a sum or product that the RTL makes
 shallower comes back built of slower cells (ripples of full adders at about 1 ns a carry at the slow corner), so each
@@ -297,7 +298,8 @@ The tree now:
 - Gate copies take at most 7 registers within 70 um as the tree stage makes them (the derivative's later split,
   done before the levels are grouped), and each spare module's leaf buffer stands beside the nearest leaf driver
   and joins the leaf drivers before the grouping (``flow/fast/spare_leaves.tcl``), so that every leaf driver is
-  counted.
+  counted. A module whose flops the legalizer put more than 100 um apart gets a leaf buffer for each cluster,
+  since one leaf net across them can pass the typical-corner clock-pin slew limit.
 - Levels 1 and 2 cut their inputs into the fewest groups of equal estimated load within 0.30 pF (level kind
   ``even``: halving across the longer side at the cut where both sides carry the same load for each of their
   groups), level 2 into a multiple of twelve (24 drivers).

@@ -4,11 +4,11 @@ Kiowa-RGBIR integration notes
 Kiowa-RGBIR is delivered as a hard block for the camera processor's top level. This page lists what chip
 integration receives and what it must provide. It describes revision 2 of the block (release 1.2), which ECO 1
 made on the layout of release 1.1; the section Changes in revision 2 lists what differs. Release 1.3 adds the
-compact derivative, revision 2 laid out again on a smaller outline; its section gives what differs for it.
-Release 1.4 adds revision 3 in the derivative's metal, and release 1.5 the 100 MHz speed grade; their sections
-give what differs.
-Release 1.4 adds spare cells to the derivative and revision 3, made in the derivative's metal by ECO 2 (section
-Revision 3 and ECO 2). Ports, registers and the stream rules are in the Kiowa-RGBIR interface specification. The floorplan and the clock and power plans are in the Kiowa-RGBIR specification.
+compact derivative, revision 2 laid out again on a smaller outline; its section gives what differs for it. Release
+1.7 gives revision 3 (release 1.4 made it in the derivative's metal by ECO 2) a layout of its own by the
+derivative's rules, with spare cells (section Revision 3), and releases 1.5 to 1.7 the 100 MHz speed grade; their
+sections give what differs. Ports, registers and the stream rules are in the Kiowa-RGBIR interface specification.
+The floorplan and the clock and power plans are in the Kiowa-RGBIR specification.
 
 Changes in revision 2
 ---------------------
@@ -393,12 +393,17 @@ The top level's duties are those below, at the derivative's pin positions. The p
 clock arrival at the registers, which is earlier on the derivative, so the CSI-2 receiver's launching clock is
 balanced against the derivative's own mean ``pix_clk`` arrival.
 
-Revision 3 and ECO 2
---------------------
+Revision 3
+----------
 
-Release 1.4 puts spare cells into the compact derivative's base layers and then makes revision 3 of the block in
-the metal of that layout (ECO 2, level ``kiowa_rgbir_eco2``; the spare cell plan and the ECO 2 plan). Ports, pin
-positions, the outline, the clocks, the modes and every timing budget are the compact derivative's.
+Release 1.7 lays revision 3 out anew by the compact derivative's rules, with its spare cells, as level
+``kiowa_rgbir_rev3`` (the revision 3 plan). It replaces ECO 2 of release 1.4, which made revision 3 in the
+derivative's metal, and it adds the frame configuration holds, which change no register and no cycle count at the
+ports. Ports, clocks, modes, timing budgets and pin sides and layers are the derivative's; the netlist, the
+outline and the pin positions are its own. ``make rev3-handoff`` gathers its hand-off set in
+``build/handoff_rev3`` with the same views as above and its own manifest (``runs/rev3_handoff_manifest.txt``).
+The figures below come from its final layout and that layout's whole sign-off and own checks (run record
+Revision 3's frame configuration holds).
 
 .. list-table:: Registers that differ between the revisions (interface specification, section Registers)
    :header-rows: 1
@@ -429,77 +434,136 @@ MATRIX_FORCE and MATRIX_INDEX are frame configuration like BAYER_PHASE: a write 
 start. Software tells the revisions apart by VERSION ``[15:8]``, and software written for revision 2 that writes
 0 to CONTROL's upper bits sees revision 2's behaviour.
 
-The spares change what the derivative's layout holds but not what the top level sees: 40 modules of 26 cells
-(1,040 in all, 160 of them scan flops on ``pix_clk``) stand in the core, and the seven ``pix_clk`` chains grow to
-1,500 or 1,501 flops (four of 1,501). ECO 2 wires 89 spares of ten modules into revision 3's logic and adds,
-removes, moves and resizes no cell, so the chains keep those lengths, and the 20 spare flops that became revision
-3's registers keep their places in them (``scan_chains.txt`` of the hand-off set gives the order). One chain now
-passes through a multiplexer of the change that the scan enable holds transparent in shift mode (behind
-``u_unmix.matrix_stage2[1]``); a tester's patterns see the same order and length.
+MATRIX_FORCE and MATRIX_INDEX are frame configuration like BAYER_PHASE: a write takes effect at the next frame
+start. Software tells the revisions apart by VERSION ``[15:8]``, and software written for revision 2 that writes
+0 to CONTROL's upper bits sees revision 2's behaviour.
 
-.. list-table:: Masks of ECO 2 against the derivative with spares
+.. list-table:: Revision 3 against the derivative with spares (release 1.4)
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 35 35
 
-   * - Masks
-     - ECO 2
-   * - wells, diffusion, implants, poly, contacts to poly and diffusion, ``li1``
-     - unchanged: the per-layer comparison of the two GDS files finds them equal, the ``li1`` enclosures of the
-       new contacts lying inside the cells' own ``li1``
-   * - ``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``
-     - changed: the wires to and between the spares
-   * - ``via3``, ``met4``, ``via4``, ``met5``
-     - unchanged (sign-off ``frozen``)
+   * - Item
+     - Derivative with spares
+     - Revision 3
+   * - die
+     - 2,997.82 x 1,891.42 um (5.670 mm²)
+     - 2,998.74 x 1,891.42 um (5.672 mm²)
+   * - netlist
+     - revision 2 (37,077 cells and 1,040 spare cells in the layout)
+     - a fresh synthesis of revision 3 (37,034 cells) with the same spare modules; not the same instance names
+   * - scan chains (pix_clk chains 0 to 6, cfg_clk chain 7)
+     - 4 x 1,501, 3 x 1,500, 47
+     - 3 x 1,505, 4 x 1,504, 47; another flop order (``scan_chains.txt``)
+   * - supply pins
+     - 31 met5 straps of each net at each side (62 pins per net)
+     - the same, the east ends 0.92 um further east
+   * - ``pix_clk`` insertion at ss (own report); skew
+     - 2.63 to 3.17 ns; 0.535 ns
+     - 2.615 to 3.100 ns; 0.485 ns
+   * - mean ``pix_clk`` arrival at the registers, ss / tt / ff (sign-off)
+     - 2.715 / 1.547 / 1.071 ns
+     - 2.657 / 1.519 / 1.053 ns
+   * - mean ``cfg_clk`` arrival, ss / tt / ff (sign-off)
+     - 1.131 / 0.657 / 0.463 ns
+     - 1.189 / 0.690 / 0.489 ns
+   * - setup at ss, aged; hold at ff
+     - +0.675 ns; +0.089 ns
+     - +0.614 ns; +0.106 ns
+   * - power on the workload, tt (estimate); static IR drop (estimate)
+     - 160.8 mW; 0.61%
+     - 164.4 mW; 0.61% (11.0 mV)
 
-``make handoff`` builds revision 3's set in ``build/handoff_eco2`` with its manifest
-(``runs/eco2_handoff_manifest.txt``), which records the LEF's comparison with the derivative's and the list of GDS
-layers that differ (``runs/eco2_gds_layers.txt``).
+Pins of revision 3, centres in um from the die's lower left corner (``scripts/pin_positions.py``):
 
-The 100 MHz speed grade (releases 1.5 and 1.6)
-----------------------------------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 36
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position
+   * - west
+     - ``s_axis_tdata[11:0]``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``
+     - met3
+     - y = 887.1 to 1,095.1
+   * - west
+     - ``pix_rst_n``
+     - met3
+     - y = 417.9
+   * - east
+     - ``m_axis_tdata[23:0]``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``
+     - met3
+     - y = 941.5 to 1,144.1
+   * - north
+     - ``cfg_clk``, ``cfg_rst_n``, ``csr_*``
+     - met2
+     - x = 2,763.0 to 2,803.5
+   * - south
+     - ``pix_clk``, at the southwest corner
+     - met2
+     - x = 30.1
+   * - south
+     - ``test_mode``, ``scan_en``
+     - met2
+     - x = 198.9 and 199.9
+   * - south
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - met2
+     - x = 928.5 to 2,767.6
+
+The spares: 40 modules of 26 cells (1,040 in all, 160 of them scan flops on ``pix_clk``, each cluster of a
+module's flops on a leaf buffer of its own) stand in the core for a later metal-only change, as on the derivative
+(spare cell plan). None is used.
+
+The 100 MHz speed grade (releases 1.5 to 1.7)
+---------------------------------------------
 
 Release 1.5 adds the speed grade, level ``kiowa_rgbir_fast``: revision 3 with pipeline changes, laid out on its
 own outline at a ``pix_clk`` of 10 ns for a 75 frames/s driver-monitoring mode (1280x960 on the same 1,376-clock
 line, 969 lines a frame). The speed grade plan gives the design, and the design review rows F1 to F24 its review.
 Release 1.6 rebuilds the grade's clock tree (the plan's section Clock tree) on the same netlist, outline and pins.
-The figures below come from release 1.6's layout and its whole sign-off (the working build's run on the stages of
-commit 5fd528c; run record Speed grade clock closure), which the release run rebuilt.
+Release 1.7 lays the grade out again with revision 3's frame configuration holds (revision 3 plan), which change
+its netlist and widen its die by 0.46 um. The figures below come from release 1.7's layout and its whole sign-off
+(run record Revision 3's frame configuration holds).
 
 What an integrator changes from the 80 MHz block:
 
 - ``pix_clk`` at 10 ns (100 MHz); ``cfg_clk`` stays at 40 ns (25 MHz) and scan shift at 50 ns (20 MHz).
-- The outline and every pin position: the grade's die is 3,148.24 x 1,981.18 um (6.237 mm²), with the pins on
+- The outline and every pin position: the grade's die is 3,148.70 x 1,981.18 um (6.238 mm²), with the pins on
   the same sides and layers as before; its LEF gives the shapes. Pin centres, in um from the die's lower left
-  corner: ``s_axis_*`` on the west edge at y = 889.8 to 1,140.0, ``pix_rst_n`` on the west edge at y = 417.9,
-  ``m_axis_*`` on the east edge at y = 999.9 to 1,189.0, the register port with ``cfg_clk`` and ``cfg_rst_n`` on
+  corner: ``s_axis_*`` on the west edge at y = 931.9 to 1,140.0, ``pix_rst_n`` on the west edge at y = 417.9,
+  ``m_axis_*`` on the east edge at y = 970.0 to 1,189.0, the register port with ``cfg_clk`` and ``cfg_rst_n`` on
   the north edge at x = 2,862.3 to 2,902.8, ``pix_clk`` on the south edge at x = 30.1, ``scan_en`` and
-  ``test_mode`` at x = 199.9 and 198.9, ``scan_in*`` at x = 928.5 to 2,073.4 and ``scan_out*`` at x = 930.4 to
-  2,879.8 on the south edge, and 66 VDD and 64 VSS met5 strap ends on the west and east edges.
+  ``test_mode`` at x = 199.9 and 198.9, ``scan_in*`` at x = 928.5 to 2,876.6 and ``scan_out*`` at x = 930.4 to
+  2,885.8 on the south edge, and 66 VDD and 64 VSS met5 strap ends on the west and east edges. Against release
+  1.6 the die is 0.46 um wider and the stream and scan pins stand elsewhere along their edges.
 - The latency grows by one clock, to 4,169 ``pix_clk`` cycles from the first input pixel to the first output
   pixel (bench figure); every output beat leaves one clock later than revision 3's, and the register port, the
   registers, VERSION (0x030A) and every other behaviour at the ports are revision 3's, cycle for cycle. Software
   cannot tell the grade from revision 3 by VERSION; the grade is a layout of revision 3's function.
 - The port budgets stay in ns: 5.6 ns of input delay on the sensor stream (4.4 ns left in the block at 10 ns),
   5.0 ns of output delay on the ISP stream, 20 ns each way on the register port, all against the mean
-  ``pix_clk`` (or ``cfg_clk``) arrival at the block's registers. The mean ``pix_clk`` arrival is 2.770 ns at ss,
-  1.586 ns at tt and 1.102 ns at ff (``cfg_clk``: 1.050, 0.607 and 0.423 ns); the receiver's launching clock is
-  balanced against these. Release 1.5's were 2.727, 1.558 and 1.081 ns (``cfg_clk`` 1.143, 0.664 and 0.453 ns): a
-  top balanced to release 1.5 moves its launching clock by 43, 28 and 21 ps (``cfg_clk`` by -93, -57 and -30 ps).
-  The ``pix_clk`` insertion is 2.665 to 3.102 ns at ss with aging (limit 3.5 ns; 2.484 to 3.234 ns in release 1.5)
-  and the skew 0.437 ns (limit 0.6 ns), by the project's clock report on the sign-off's parasitics.
+  ``pix_clk`` (or ``cfg_clk``) arrival at the block's registers. The mean ``pix_clk`` arrival is 2.752 ns at ss,
+  1.572 ns at tt and 1.093 ns at ff (``cfg_clk``: 0.887, 0.514 and 0.358 ns); the receiver's launching clock is
+  balanced against these. Release 1.6's were 2.770, 1.586 and 1.102 ns (``cfg_clk`` 1.050, 0.607 and 0.423 ns): a
+  top balanced to release 1.6 moves its launching clock by -18, -14 and -9 ps (``cfg_clk`` by -163, -93 and -65
+  ps). The ``pix_clk`` insertion is 2.605 to 3.120 ns at ss with aging (limit 3.5 ns; 2.665 to 3.102 ns in release
+  1.6) and the skew 0.515 ns (limit 0.6 ns), by the project's clock report on the sign-off's parasitics.
 - Timing views: the grade's own Liberty and SPEF of each corner, netlists and SDC by mode (``make fast-handoff``,
   ``build/handoff_fast``, manifest ``runs/fast_handoff_manifest.txt``). The grade's SDC files stand in
   ``constraints/fast``: the pix_clk period and the two bounds of one pix_clk period (register port crossing,
   reset release) at 10 ns.
-- Power and supply: 209.5 mW on the bench's workload (127.9 mW of it in the SRAMs at 10 mW each, 25.7 mW in the
+- Power and supply: 209.3 mW on the bench's workload (127.9 mW of it in the SRAMs at 10 mW each, 26.9 mW in the
   clock tree; estimates, the SRAMs having no characterized power), against 160.8 mW for the 80 MHz derivative, so
-  the top's grid carries about 30% more current at this block. The block's own static drop is 0.77% (13.8 mV) per
+  the top's grid carries about 30% more current at this block. The block's own static drop is 0.78% (14.1 mV) per
   rail, leaving the top the rest of the 2% budget.
-- Scan: eight chains as before, the seven ``pix_clk`` chains of 1,614 or 1,615 flops (11,142 scan flops and the 160
+- Scan: eight chains as before, the seven ``pix_clk`` chains of 1,613 or 1,614 flops (11,133 scan flops and the 160
   spare flops) and the ``cfg_clk`` chain of 47; the grade's scan description gives the order.
 
-The grade's spares: the 40 modules of the spare cell plan, each with a leaf buffer of its own, and further spare
-``buf_4`` cells so that every logic driver has a spare buffer within 138 um (123.7 um on the final layout).
+The grade's spares: the 40 modules of the spare cell plan, with a leaf buffer of their own for each cluster of a
+module's flops (42 leaf buffers), and further spare ``buf_4`` cells so that every logic driver has a spare buffer
+within 138 um (125.0 um on the final layout).
 
 What the top level must provide
 -------------------------------
@@ -514,27 +578,30 @@ What the top level must provide
 Open items
 ----------
 
-Of the five levels only the speed grade is signed off (release 1.6's release run, ``runs/release_1_6.rst``). In
-release 1.4's release run (``--release``, ``runs/release_1_4.rst``) every check of
-the frozen level and of ECO 1 passed but the mutant score and, at ECO 1, the rerouted-net goal; the derivative's
-and ECO 2's results are in that record. Open:
+Two of the five levels are signed off: revision 3 and the speed grade, each with SIGNOFF PASS from its whole
+sign-off in release 1.7 and every own check passing (run record Revision 3's frame configuration holds). In
+release 1.4's release run (``--release``, ``runs/release_1_4.rst``) every check of the frozen level, ECO 1 and
+the derivative passed but the following, which stand as they were:
 
-- mutants, at all four levels: the sign-off's proof that one survivor of the guided filter changes no output decides
-  it only in some runs. With it the draw counts 26 of 30 caught and the check passes (whole sign-off of 94a6e94);
-  without it, 25 of 30 against 26. One more survivor is caught by the bench in a four-state simulator and
+- mutants, at those three levels: the sign-off's proof that one survivor of the guided filter changes no output
+  decides it only in some runs. With it the draw counts 26 of 30 caught and the check passes (whole sign-off of
+  94a6e94); without it, 25 of 30 against 26. One more survivor is caught by the bench in a four-state simulator and
   survives only because the sign-off's bench simulator folds an out-of-range write; the other three change no
   port in any cycle.
 - ECO 1's goal on rerouted nets: 406 against its plan's 400. This is a figure of the ECO, with no effect at the
   block's boundary.
-- ECO 2's slew at ss: seven pins on three nets of the change over 0.75 ns (0.960 ns worst), inside the block.
 
-The speed grade's clock tree, open in release 1.5 (skew 0.751 ns, six tree pins at 0.411 ns, 17 clock nets off the
-clock-net rule), is closed in release 1.6: the grade is signed off with ``--release`` and every own check passes. Its
-margins: skew 0.163 ns, insertion 0.398 ns, tree-pin slew at ss 27 ps (0.373 ns), register clock-pin slew at tt
-14.9 ps (135.1 ps), setup +0.643 ns and hold at ff +0.105 ns.
+Revisions 1 and 2 (the frozen level, ECO 1 and the derivative) do not hold the frame configuration for a frame's
+own rows: when the next frame starts on the clock after the last sample of a mirrored row, the last pairs of that
+row take the next frame's EPSILON, and a narrow frame (W of 32 or less) whose line 3 ends in a line error with the
+next TUSER at once takes the next frame's CONTROL in output row 0. Legal input never reaches either case.
+
+Margins of the signed-off levels (release 1.7, sign-off parasitics): revision 3's skew leaves 0.115 ns, its
+register clock-pin slew at tt 17.7 ps (132.26 ps) and setup +0.614 ns; the grade's skew leaves 0.085 ns, its
+register clock-pin slew at tt 13.8 ps (136.18 ps), its tree-pin slew at ss 35 ps (0.365 ns) and setup +0.982 ns.
 
 The clock skew of 0.593 ns and the register clock-pin slew of 149.3 ps at the typical corner leave 7 ps and
 0.7 ps to their limits on release 1.1's outline, at both of its levels. In revision 2 on that outline the path
 from the register port's held address to the dropped-frame counter leaves 74 ps of setup at the slow corner. On
 the compact derivative with spares (route 23) the skew leaves 65 ps, the register clock-pin slew at tt 14.8 ps
-(135.24 ps) and the clock slew at ss 24 ps (0.376 ns); ECO 2 keeps them within 5 ps (skew 0.540 ns).
+(135.24 ps) and the clock slew at ss 24 ps (0.376 ns).

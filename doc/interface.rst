@@ -12,9 +12,9 @@ Ports
 The parameter ``NUM_MATRICES`` sets the number of stored matrices, from 4 to 12. It is 10 in this design, and the
 register map below is written for any value in that range.
 
-This page describes revision 3 of the block, made by ECO 2 in the metal layers of the compact derivative. Revision
-3 adds the matrix force to CONTROL and reads 3 in VERSION ``[15:8]``. Software tells the revisions apart by VERSION,
-and they differ only in the registers below.
+This page describes revision 3 of the block, laid out on the compact derivative's rules (release 1.7) and as the
+100 MHz speed grade. Revision 3 adds the matrix force to CONTROL and reads 3 in VERSION ``[15:8]``. Software tells
+the revisions apart by VERSION, and they differ only in the registers below.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -33,7 +33,7 @@ and they differ only in the registers below.
      - 0x020A
      - DROPPED_COUNT added. CONTROL bits 2 and 7:4 ignore writes and read 0
    * - 3
-     - ECO 2 on 1.3
+     - 1.4 (ECO 2 on 1.3), 1.5 to 1.7
      - 0x030A
      - MATRIX_FORCE and MATRIX_INDEX added in CONTROL
 
