@@ -73,3 +73,16 @@ With the new case the draw catches 15: 27 of 30 (2 more proved equivalent), cont
 (1,068) and branches (398); ``make fast-compare`` still passes six seeds. Survivors 8, 11 and 12 are the same changes as
 the released levels' survivors of those numbers (rows above). The draw takes its points from the RTL, so the
 restored form drew a set that differs from release 1.5's: survivor 31 of that draw was not looked into again.
+
+Revision 3 on the derivative's rules
+------------------------------------
+
+Revision 3 with the frame configuration holds (``make rev3-bench`` and the level's whole sign-off) passes: 26 of 30
+caught (3 more proved equivalent, among them the frozen level's survivor 22, bit 3 of the IR residual product,
+which the sign-off proved in time in both runs), control 19 of 20; coverage 100% of lines (1,020) and branches
+(397). The survivors are the kinds of the table above: the line buffer's word 2 loaded in another slot (its clock
+gate's enable inverted, and the slot compare inverted), the acknowledge synchronizer's first stage without reset,
+the out-of-range element address in the tentative window, and control 92. The line buffer, the synchronizer and
+the tentative window are the frozen RTL's, so the proofs and runs named above stand for them; they were not run
+again on revision 3's copies. One drawn mutant (10) falls in the lines of the two holds, ``frame_force`` inverted
+at the unmixing copy's load, and it is caught, at both levels.

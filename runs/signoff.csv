@@ -71,16 +71,33 @@ kiowa_rgbir_fast,bench_latency_clocks,4169
 kiowa_rgbir_fast,bench_pixels_per_clock,1
 kiowa_rgbir_fast,bench_stream_end_ns,1.14772e+06
 kiowa_rgbir_fast,bench_stream_start_ns,33230
-kiowa_rgbir_fast,cell_area_um2,656627
-kiowa_rgbir_fast,core_area_um2,6.03552e+06
-kiowa_rgbir_fast,die_area_um2,6.23723e+06
-kiowa_rgbir_fast,excepted_endpoints,17066
+kiowa_rgbir_fast,cell_area_um2,657843
+kiowa_rgbir_fast,core_area_um2,6.03641e+06
+kiowa_rgbir_fast,die_area_um2,6.23814e+06
+kiowa_rgbir_fast,excepted_endpoints,16964
 kiowa_rgbir_fast,exceptions,10
-kiowa_rgbir_fast,hold_slack_ns,0.104565
+kiowa_rgbir_fast,hold_slack_ns,0.090034
 kiowa_rgbir_fast,max_delays_ns,10
 kiowa_rgbir_fast,period_ns,10
-kiowa_rgbir_fast,power_mw,210.199
-kiowa_rgbir_fast,setup_slack_ns,0.642935
-kiowa_rgbir_fast,synth_cells,42017
-kiowa_rgbir_fast,timed_endpoints,55624
-kiowa_rgbir_fast,wire_length_um,3.1093e+06
+kiowa_rgbir_fast,power_mw,209.288
+kiowa_rgbir_fast,setup_slack_ns,0.981669
+kiowa_rgbir_fast,synth_cells,42261
+kiowa_rgbir_fast,timed_endpoints,56248
+kiowa_rgbir_fast,wire_length_um,3.10009e+06
+kiowa_rgbir_rev3,bench_latency_clocks,4168
+kiowa_rgbir_rev3,bench_pixels_per_clock,1
+kiowa_rgbir_rev3,bench_stream_end_ns,1.42619e+06
+kiowa_rgbir_rev3,bench_stream_start_ns,33238
+kiowa_rgbir_rev3,cell_area_um2,639845
+kiowa_rgbir_rev3,core_area_um2,5.47964e+06
+kiowa_rgbir_rev3,die_area_um2,5.67188e+06
+kiowa_rgbir_rev3,excepted_endpoints,17682
+kiowa_rgbir_rev3,exceptions,10
+kiowa_rgbir_rev3,hold_slack_ns,0.105698
+kiowa_rgbir_rev3,max_delays_ns,12.5
+kiowa_rgbir_rev3,period_ns,12.5
+kiowa_rgbir_rev3,power_mw,164.413
+kiowa_rgbir_rev3,setup_slack_ns,0.613909
+kiowa_rgbir_rev3,synth_cells,37034
+kiowa_rgbir_rev3,timed_endpoints,53486
+kiowa_rgbir_rev3,wire_length_um,3.09512e+06
