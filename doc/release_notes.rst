@@ -1,6 +1,56 @@
 Kiowa-RGBIR release notes
 =========================
 
+Release 1.7
+-----------
+
+Release 1.7 holds each frame's configuration for that frame's own rows in revision 3 and the speed grade, and lays
+revision 3 out anew by the compact derivative's rules as level ``kiowa_rgbir_rev3``, which replaces ECO 2. Levels
+1.1 to 1.3 are unchanged. Ports, registers, VERSION (0x030A), throughput, the latency of 4,168 clocks (4,169 on the
+grade) and every cycle count of the interface specification are unchanged.
+
+The guided filter took the stream input's epsilon on every clock, and the stream input loads the next frame's at
+that frame's start edge, so a frame that started on the clock after the last sample of a mirrored row (BLANKING)
+gave the last pairs of that row the next frame's EPSILON. Each row now takes epsilon with its first column at the
+filter's input and holds it to its last pair. A reading of the change found the same pattern at the unmixing stage
+for a narrow frame whose line 3 ends in a line error with the next TUSER at once (design review H1): a copy of
+BAYER_PHASE, MATRIX_FORCE and MATRIX_INDEX taken with output row 0's first column now feeds that stage. Both holds
+are in ``eco/9_frame_hold_rtl.patch`` and the grade's regenerated patch, which drops the grade's third epsilon
+register. New frames of the ``malformed`` case fail without each hold (run record Revision 3's frame configuration
+holds), and the bench now requires the row of a line cut by a line error. The revision 3 plan gives the design and
+the margins.
+
+Revision 3's level uses the derivative's stages with the grade's clock tree and spare leaves (one leaf buffer for
+each cluster of a spare module's flops, counted when the levels above are grouped), level 2's wire estimate around
+the SRAMs, the grade's clock-layer route, and input port buffers at the pins. ECO 2's make includes and scripts run at commit 412abd2, and its two pending rows (the mutant
+tool row and seven slew pins) leave with it. Its final layout (r7 of ``runs/rev3.rst``) has a die of
+2,998.74 x 1,891.42 um (5.672 mm²), setup +0.614 ns, hold at ff +0.106 ns, skew 0.485 ns, insertion 2.615 to
+3.100 ns, tree-pin slew 0.364 ns at ss, register clock-pin slew 132.26 ps at tt, 0 of 128 clock nets off the rule,
+IR drop 0.61% and power 164.4 mW. The derivative's tree gave it 0.675 ns of skew and the grade's tree 0.750 ns
+until level 2's wire estimate counted the way around the SRAMs.
+
+The speed grade was laid out again on the new netlist with the same settings, its spare leaves split by cluster
+within 100 um (a spare module's flops 744 um apart had put 4 clock pins over 150 ps at tt on the first layout).
+Against release 1.6: setup +0.982 ns (+0.643), hold at ff +0.090 ns (+0.105), skew 0.515 ns (0.437), insertion
+2.605 to 3.120 ns (2.665 to 3.102), tree-pin slew 0.365 ns (0.373), register clock-pin slew at tt 136.18 ps (135.1),
+0 of 131 clock nets off the rule, IR drop 0.78%, power 209.3 mW (estimates through the SRAMs). The die is 0.46 um
+wider and the stream and scan pins moved along their edges (integration notes). The grade's supply feed points in
+its sign-off configuration were those of an earlier outline (22 um inside the east edge); they now come from its
+power-grid stage, and the IR figure is from a run with them.
+
+The interface specification now states the row of a line cut by a line error and the TUSER that ends it, which
+samples of that row are unspecified, FRAME_LONG raised once per frame, the output offset of 40 clocks (41 on the
+grade) and how the latency is counted, horizontal blanking after a line without TLAST, when FRAME_COUNT and
+FRAME_ACTIVE change, COMMIT with bit 0 clear, and the end of a staging write's wait.
+
+Both changed levels were signed off in the working build with ``--record`` (``runs/release_1_7.rst``)::
+
+   SIGNOFF PASS kiowa_rgbir_rev3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS kiowa_rgbir_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own check passes at both. The frozen level, ECO 1 and the derivative were not rebuilt, since nothing that
+they read changed, and keep release 1.6's verdicts (the mutant tool row, and ECO 1's rerouted-net goal).
+
 Release 1.6
 -----------
 

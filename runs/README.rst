@@ -559,3 +559,34 @@ unless a row says otherwise; figures that depend on the SRAMs rest on their typi
      - 0
      -
      - release_1_6
+   * - revision 3 frame holds: bench cases, reading
+     - 4430f4b
+     - the new malformed frames fail without each hold (28 beats each) and pass with both; bench, mutants (26 and
+       27 of 30), coverage and the side-by-side comparison pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - rev3
+   * - revision 3 on the derivative's rules, r1 to r7
+     - 86604f6 to 2103dac
+     - routed; r4 SIGNOFF PASS with skew 0.675 ns by the clock report; r7 skew 0.485 ns (taken)
+     - +0.614 (r7)
+     - 0.000
+     - +0.106 (r7)
+     -
+     - 0
+     - 5.672 mm² die
+     - rev3
+   * - speed grade with the holds, g1 and g2
+     - 86604f6
+     - routed; g1 failed tt clock-pin slew (154.96 ps); g2 whole sign-off SIGNOFF PASS, every own check passes
+     - +0.982 (g2)
+     - 0.000
+     - +0.090 (g2)
+     -
+     - 0
+     - 657,843 um² cells, 6.238 mm² die
+     - rev3
