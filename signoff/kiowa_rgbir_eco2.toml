@@ -1,5 +1,7 @@
 # Kiowa-RGBIR ECO 2 sign-off: revision 3 (the matrix selection forced for a frame) made in the metal layers of the
 # compact derivative with spare cells
+# ECO 2 is no longer built: revision 3 is laid out anew (signoff/kiowa_rgbir_rev3.toml), and this configuration
+# judges ECO 2's layout as built at commit 412abd2.
 include = "signoff/kiowa_rgbir_eco2.limits.toml"
 design = "eco/kiowa_rgbir_eco2.json"
 
