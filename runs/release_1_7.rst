@@ -23,6 +23,11 @@ The two changed levels were then built in the working checkout, each in its own 
 - revision 3: ``make rev3-gds``, then ``make rev3-signoff SIGNOFF_CORES=10 SIGNOFF_FLAGS=--record`` (layout r7, the
   stages of commit 2103dac).
 
+A clean clone of commit 5490713 then built both levels again from nothing (``make rev3-gds`` and ``make fast-gds``
+side by side, 13 minutes): revision 3's netlist (md5 6eada8ef), DEF (md5 5068e8d1) and GDS (digest e6977cf7...,
+``scripts/gds_digest.py``), and the grade's netlist (md5 2fcfdf51), DEF (md5 672572a8) and GDS (digest
+0c809c8c...), came out byte for byte those of the signed-off working build.
+
 Not run in this release: a clean clone with ``--release`` at every level. The frozen level, ECO 1 and the derivative
 were not rebuilt, since no file that they read changed after release 1.6 (``git diff 412abd2`` over their RTL,
 patches, constraints, scripts, stage scripts and make includes shows only new files that they do not read); their
