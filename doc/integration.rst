@@ -434,10 +434,6 @@ MATRIX_FORCE and MATRIX_INDEX are frame configuration like BAYER_PHASE: a write 
 start. Software tells the revisions apart by VERSION ``[15:8]``, and software written for revision 2 that writes
 0 to CONTROL's upper bits sees revision 2's behaviour.
 
-MATRIX_FORCE and MATRIX_INDEX are frame configuration like BAYER_PHASE: a write takes effect at the next frame
-start. Software tells the revisions apart by VERSION ``[15:8]``, and software written for revision 2 that writes
-0 to CONTROL's upper bits sees revision 2's behaviour.
-
 .. list-table:: Revision 3 against the derivative with spares (release 1.4)
    :header-rows: 1
    :widths: 30 35 35
